@@ -1,0 +1,6 @@
+# arithmetic unit tests
+
+.PHONY: unit
+
+unit:
+	bash tests/unit/run.sh

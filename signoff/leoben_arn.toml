@@ -1,0 +1,36 @@
+include = "signoff/leoben_arn.limits.toml"
+design = "designs/leoben_arn.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/leoben_arn/1_synth.v"
+odb = "build/leoben_arn/6_final.odb"
+gds = "build/leoben_arn/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/leoben_arn_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/leoben_arn_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "arn_slice"
+lef = "build/arn_slice/views/arn_slice.lef"
+gds = "build/arn_slice/6_final.gds"
+lib = { slow = "build/arn_slice/views/arn_slice_slow.lib", fast = "build/arn_slice/views/arn_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
