@@ -41,12 +41,15 @@ Clocks and resets
 
 Both resets are sampled on a rising edge of their own clock and must be held
 low for at least 16 cycles of ``clk``. The AXI master runs on the same
-``axi_clk``.
+``axi_clk``. The readies and valids named below are low from the first edge
+after the one at which their reset is first sampled low. A transfer at that
+first edge is discarded with the rest of the traffic in flight (an AXI
+transaction is then answered as described below).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, and until it has passed the internal reset pipeline:
+While ``rst_n`` is low, and until the block is out of reset:
 
 * ``lnk_in_ready``, ``fab_part_ready``, ``fab_res_ready`` and ``st_in_ready``
   are low, and ``lnk_out_valid``, ``st_out_valid`` and ``fab_wb_valid`` are low;
@@ -232,9 +235,12 @@ the row number increments by one per row (modulo 2^16).
 Link ingress
 ~~~~~~~~~~~~
 
-A row beat is accepted when ``lnk_in``, ``fab_part`` and ``fab_res`` each
-offer one (``fab_res_gamma`` = 0): the three transfers take place in the same
-cycle. At most one row beat is accepted every two cycles. The first beat of a
+Each of ``lnk_in``, ``fab_part`` and ``fab_res`` has its own two-entry input
+buffer behind its port register, so the three transfers of one beat need not
+take place in the same cycle. The block joins the streams behind the buffers
+and takes a row beat once the heads of all three hold one (for ``fab_res``, a
+beat with ``fab_res_gamma`` = 0). At most one row beat is taken every two
+cycles. The first beat of a
 row is held back while the row-buffer slot ``row[3:0]`` is still in use by an
 earlier row, and while sixteen rows are in flight.
 
@@ -473,4 +479,8 @@ before the write.
 
 A write to LAYER, STATUS or an unmapped address, and a read of an unmapped
 address, are answered with SLVERR and have no other effect; the read data is
-then 0. The error counts are cleared by either reset.
+then 0. Reserved bits read 0. The error counts are cleared by either reset.
+
+A row takes EPSILON when its group sum is formed. Software changes EPSILON
+only while no row is open, so that every rank of the group uses one value for
+a row.

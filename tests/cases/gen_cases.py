@@ -1,0 +1,829 @@
+#!/usr/bin/env python3
+"""Writes the stimulus and expected results of the leoben_arn testbench runs."""
+
+import argparse
+import math
+import os
+import random
+import re
+import struct
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from arn_model import BEATS, ELEMENTS, PEERS, Rank, peer_statistic, random_gamma, row_header, stat_word  # noqa: E402
+
+# reply anchors, as decoded by the testbench
+AT_START = 0
+AT_STATISTIC = 1
+AT_FIRST_BEAT = 2
+AT_LAST_BEAT = 3
+AT_EGRESS_DONE = 4
+
+# reply flags
+LEGIT = 1
+ERROR = 2
+
+EPSILON_1E5 = 0x3727C5AC
+
+
+def package_lanes():
+    with open(os.path.join(ROOT, "rtl", "arn_pkg.sv")) as handle:
+        match = re.search(r"LANES\s*=\s*(\d+)", handle.read())
+    return int(match.group(1))
+
+
+LANES = package_lanes()
+
+
+# bf16 patterns
+def bf16_of(value):
+    if value == 0 or math.isnan(value):
+        return 0
+    bits = struct.unpack("<I", struct.pack("<f", value))[0]
+    return ((bits + 0x7FFF + ((bits >> 16) & 1)) >> 16) & 0xFFFF
+
+
+def negate(pattern):
+    return pattern ^ 0x8000
+
+
+def power(exponent, negative=False):
+    return ((exponent + 127) << 7) | (0x8000 if negative else 0)
+
+
+def gaussian_shard(rng, exponent=0, sigma=1.0):
+    return [bf16_of(math.ldexp(rng.gauss(0.0, sigma), exponent)) for _ in range(ELEMENTS)]
+
+
+def wide_shard(rng, low=-20, high=20):
+    shard = []
+    for _ in range(ELEMENTS):
+        value = math.ldexp(rng.uniform(1.0, 2.0), rng.randint(low, high))
+        shard.append(bf16_of(-value if rng.getrandbits(1) else value))
+    return shard
+
+
+def zero_shard():
+    return [0] * ELEMENTS
+
+
+# own inputs of one row
+def own_inputs(rng, style):
+    if style == "large":
+        exponent = rng.choice((16, 30, 44))
+    elif style == "small":
+        exponent = rng.choice((-24, -40, -58))
+    else:
+        exponent = 0
+    residual = gaussian_shard(rng, exponent, 1.0)
+    partial = gaussian_shard(rng, exponent, 0.5)
+    peer = gaussian_shard(rng, exponent, 0.5)
+
+    if style == "wide":
+        residual = wide_shard(rng)
+        partial = wide_shard(rng, -30, 10)
+    if style in ("cancel", "ties", "normal"):
+        share = 0.5 if style == "cancel" else 0.05
+        for index in range(ELEMENTS):
+            if rng.random() >= share:
+                continue
+            choice = rng.randrange(4)
+            if choice == 0:
+                # exact cancellation of peer and partial
+                peer[index] = negate(partial[index])
+            elif choice == 1:
+                # near cancellation, few significant bits left
+                target = -(to_float16(partial[index]) + to_float16(residual[index]))
+                peer[index] = bf16_of(target * (1.0 + rng.uniform(-2.0 ** -7, 2.0 ** -7)))
+            elif choice == 2:
+                # large terms cancel, a small one survives
+                scale = rng.randint(8, 20)
+                peer[index] = power(scale)
+                partial[index] = power(scale, True)
+            else:
+                peer[index] = negate(residual[index])
+                partial[index] = 0x8000
+    if style == "ties":
+        for index in range(0, ELEMENTS, 3):
+            exponent = rng.randint(-20, 4)
+            choice = rng.randrange(4)
+            if choice == 0:
+                # fp32 tie, rounds down to even
+                peer[index], partial[index], residual[index] = power(exponent + 24), power(exponent), 0
+            elif choice == 1:
+                # fp32 tie, rounds up to even
+                peer[index], partial[index], residual[index] = power(exponent + 24), power(exponent), power(exponent + 1)
+            elif choice == 2:
+                # bf16 tie of the write-back, rounds down
+                peer[index], partial[index], residual[index] = power(exponent), power(exponent - 8), 0
+            else:
+                # bf16 tie of the write-back, rounds up
+                peer[index] = power(exponent) | 1
+                partial[index], residual[index] = power(exponent - 8), 0x8000
+    return peer, partial, residual
+
+
+def to_float16(pattern):
+    return struct.unpack("<f", struct.pack("<I", pattern << 16))[0]
+
+
+def peer_shards(rng, style):
+    if style == "large":
+        exponent = rng.choice((12, 20, 40))
+    elif style == "small":
+        exponent = rng.choice((-20, -44, -60))
+    elif style == "wide":
+        exponent = rng.randint(-16, 16)
+    else:
+        exponent = rng.randint(-2, 2)
+    return (gaussian_shard(rng, exponent, 0.5), gaussian_shard(rng, exponent, 0.5),
+            gaussian_shard(rng, exponent, 1.0))
+
+
+def shard_with(value_at, base=None):
+    shard = list(base) if base else zero_shard()
+    for index, value in value_at.items():
+        shard[index] = value
+    return shard
+
+
+# data sets
+class DataSet:
+    def __init__(self, name, epsilon):
+        self.name = name
+        self.model = Rank(lanes=LANES, rank=0, epsilon=epsilon)
+        self.rows = []
+        self.gammas = []
+
+    def load(self, gamma):
+        self.gammas.append([value & 0xFFFF for value in gamma])
+        self.model.load_gamma(gamma)
+        return len(self.gammas) - 1
+
+    def add(self, peer, partial, residual, peer_inputs=None, peer_stats=None, epsilon=None):
+        if epsilon is not None:
+            self.model.epsilon = epsilon & 0x7FFFFFFF
+        if peer_stats is None:
+            peer_stats = [peer_statistic(p, q, r, LANES) for p, q, r in peer_inputs]
+        result = self.model.row(0, peer, partial, residual, peer_stats)
+        self.rows.append(dict(peer=peer, partial=partial, residual=residual, peer_stats=list(peer_stats),
+                              epsilon=self.model.epsilon, result=result))
+        return len(self.rows) - 1
+
+    def write(self, directory):
+        os.makedirs(directory, exist_ok=True)
+        inputs, writeback, egress = [], [], []
+        for row in self.rows:
+            beats = [pack_beats(row[name]) for name in ("peer", "partial", "residual")]
+            for beat in range(BEATS):
+                inputs.extend(beats[stream][beat] for stream in range(3))
+            writeback.extend(row["result"].writeback)
+            egress.extend(row["result"].egress)
+        gamma = [beat for load in self.gammas for beat in pack_beats(load)]
+        write_hex(os.path.join(directory, "input.hex"), inputs, 256)
+        write_hex(os.path.join(directory, "writeback.hex"), writeback, 256)
+        write_hex(os.path.join(directory, "egress.hex"), egress, 256)
+        write_hex(os.path.join(directory, "statistic.hex"), [row["result"].statistic for row in self.rows], 32)
+        write_hex(os.path.join(directory, "gamma.hex"), gamma, 256)
+
+
+def pack_beats(elements):
+    beats = []
+    for beat in range(BEATS):
+        value = 0
+        for element in range(16):
+            value |= (elements[16 * beat + element] & 0xFFFF) << (16 * element)
+        beats.append(value)
+    return beats
+
+
+def write_hex(path, values, width):
+    digits = width // 4
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def mixed_set():
+    rng = random.Random(7001)
+    data = DataSet("mixed", EPSILON_1E5)
+    data.load(random_gamma(rng))
+    styles = ["normal", "cancel", "large", "normal", "small", "ties", "wide", "normal"]
+    for index in range(40):
+        style = styles[index % len(styles)]
+        peer, partial, residual = own_inputs(rng, style)
+        data.add(peer, partial, residual, [peer_shards(rng, style) for _ in range(PEERS)])
+    return data
+
+
+def ties_set():
+    # group sums whose value depends on the order of two-input additions
+    rng = random.Random(7002)
+    data = DataSet("ties", 0)
+    data.load(random_gamma(rng))
+    one, tiny = power(0), power(-12)
+    survivors = {index: power(-70, index & 1) for index in range(1, ELEMENTS, 7)}
+
+    def single(value):
+        return shard_with({0: value})
+
+    cases = [
+        (shard_with({0: one}, shard_with(survivors)), [single(tiny), single(tiny)] + [zero_shard()] * 5),
+        (shard_with({5: tiny}, shard_with(survivors)), [single(one), single(tiny), single(tiny)] + [zero_shard()] * 4),
+        (shard_with({0: one, 1: one}), [single(tiny)] * 4 + [zero_shard()] * 3),
+    ]
+    for own, peers in cases:
+        data.add(own, zero_shard(), zero_shard(), [(shard, zero_shard(), zero_shard()) for shard in peers])
+    for _ in range(3):
+        peer, partial, residual = own_inputs(rng, "normal")
+        peers = [(gaussian_shard(rng, exponent, 1.0), zero_shard(), gaussian_shard(rng, exponent, 0.25))
+                 for exponent in (rng.randint(-12, 12) for _ in range(PEERS))]
+        data.add(peer, partial, residual, peers)
+    return data
+
+
+def layers_set():
+    rng = random.Random(7003)
+    data = DataSet("layers", EPSILON_1E5)
+    gammas = []
+    for load in range(4):
+        gamma = random_gamma(rng)
+        if load == 3:
+            gamma = [value | 0x8000 if index % 5 == 0 else value for index, value in enumerate(gamma)]
+        gammas.append(gamma)
+
+    def add_rows(count):
+        for _ in range(count):
+            peer, partial, residual = own_inputs(rng, rng.choice(("normal", "cancel", "ties")))
+            data.add(peer, partial, residual, [peer_shards(rng, "normal") for _ in range(PEERS)])
+
+    # model order follows the streams of the layer test: a row takes the bank
+    # selected at its first beat, and a load ends at its 64th beat
+    data.load(gammas[0])
+    add_rows(5)
+    data.load(gammas[1])
+    add_rows(5)
+    data.load(gammas[2])
+    add_rows(1)
+    data.load(gammas[3])
+    add_rows(3)
+    return data
+
+
+SPECIAL_EPSILONS = [0x00000000, 0x71800000, 0x7A000000, 0xBF800000, 0x7FC00000, 0x00400000]
+
+
+def special_set():
+    rng = random.Random(7004)
+    data = DataSet("special", 0)
+    gamma = random_gamma(rng)
+    gamma[100] = 0x7FC0
+    gamma[200] = 0x7F80
+    gamma[201] = 0xFF80
+    gamma[300] = 0x0000
+    gamma[301] = 0x8000
+    gamma[400] = 0x0041
+    gamma[500] = 0x7F00
+    gamma[600] = 0x0080
+    data.load(gamma)
+
+    def normal_peers():
+        return [peer_shards(rng, "normal") for _ in range(PEERS)]
+
+    def base():
+        return own_inputs(rng, "normal")
+
+    epsilon = SPECIAL_EPSILONS[0]
+
+    # negative zero and denormal inputs
+    peer, partial, residual = base()
+    for index in range(10, 200, 9):
+        peer[index] = 0x0001 + index % 0x7F
+        partial[index + 1] = 0x8000
+        residual[index + 2] = 0x807F
+    data.add(peer, partial, residual, normal_peers(), epsilon=epsilon)
+
+    # infinities of both signs in separate elements
+    peer, partial, residual = base()
+    partial[10] = 0x7F80
+    residual[700] = 0xFF80
+    data.add(peer, partial, residual, normal_peers(), epsilon=epsilon)
+
+    # a nan input, and inf - inf within one element
+    peer, partial, residual = base()
+    residual[5] = 0x7FC1
+    peer[33] = 0x7F80
+    partial[33] = 0xFF80
+    data.add(peer, partial, residual, normal_peers(), epsilon=epsilon)
+
+    # overflow of a three-input sum and of a square
+    peer, partial, residual = base()
+    peer[64], partial[64], residual[64] = 0x7F7F, 0x7F7F, 0x7F7F
+    residual[900] = power(70)
+    data.add(peer, partial, residual, normal_peers(), epsilon=epsilon)
+
+    # zero group sum with zero epsilon
+    data.add([0x8000] * ELEMENTS, zero_shard(), zero_shard(),
+             [(zero_shard(), zero_shard(), zero_shard())] * PEERS, epsilon=epsilon)
+
+    # squares flushed, sums at and below the smallest normal
+    peer, partial, residual = (gaussian_shard(rng, -64), zero_shard(), zero_shard())
+    peer[3], partial[3] = 0x0100, 0x8080
+    peer[4], partial[4] = 0x00C0, 0x80A0
+    peer[5], partial[5], residual[5] = 0x0080, 0x8001, 0x0000
+    data.add(peer, partial, residual, normal_peers(), epsilon=epsilon)
+
+    # large scale from a tiny group sum: gamma 0x7F00 overflows the product
+    peer, partial, residual = (gaussian_shard(rng, -60), gaussian_shard(rng, -62), zero_shard())
+    data.add(peer, partial, residual, [(zero_shard(), zero_shard(), zero_shard())] * PEERS, epsilon=epsilon)
+
+    # a peer shard with a nan
+    peers = normal_peers()
+    bad = list(peers[3][0])
+    bad[17] = 0xFFC0
+    peers[3] = (bad, peers[3][1], peers[3][2])
+    peer, partial, residual = base()
+    data.add(peer, partial, residual, peers, epsilon=epsilon)
+
+    # a peer word with its sign bit set, taken as positive
+    peer, partial, residual = base()
+    stats = [peer_statistic(p, q, r, LANES) for p, q, r in normal_peers()]
+    stats[2] |= 0x80000000
+    data.add(peer, partial, residual, peer_stats=stats, epsilon=epsilon)
+
+    # one row for each further epsilon
+    for epsilon in SPECIAL_EPSILONS[1:]:
+        peer, partial, residual = base()
+        data.add(peer, partial, residual, normal_peers(), epsilon=epsilon)
+    return data
+
+
+# tests
+class Test:
+    def __init__(self, name, data, seed):
+        self.name = name
+        self.data = data
+        self.rng = random.Random(seed)
+        self.rows = []
+        self.headers = []
+        self.items = []
+        self.replies = []
+        self.segments = []
+        self.current = None
+
+    def segment(self, rank, epsilon):
+        self.close()
+        self.current = dict(rank=rank, epsilon=epsilon, row_first=len(self.rows), item_first=len(self.items),
+                            reply_first=len(self.replies), stat_errors=0, ingress_errors=0)
+
+    def close(self):
+        if self.current:
+            segment = self.current
+            segment["row_count"] = len(self.rows) - segment["row_first"]
+            segment["item_count"] = len(self.items) - segment["item_first"]
+            segment["reply_count"] = len(self.replies) - segment["reply_first"]
+            self.segments.append(segment)
+            self.current = None
+
+    def gamma(self, load, beats=range(BEATS)):
+        for beat in beats:
+            self.items.append((1 << 31) | (load << 6) | beat)
+
+    def row(self, set_row, number, stream=True):
+        index = len(self.rows)
+        self.rows.append((set_row, number & 0xFFFF))
+        for beat in range(BEATS):
+            # rank and reserved fields are ignored on ingress, so they carry noise
+            noise = (self.rng.getrandbits(3) << 22) | (self.rng.getrandbits(7) << 25)
+            self.headers.append(row_header(number, beat) | noise)
+        if stream:
+            self.row_items(index)
+        return index
+
+    def row_items(self, index, beats=range(BEATS)):
+        for beat in beats:
+            self.items.append((index << 6) | beat)
+
+    def number(self, index):
+        return self.rows[index][1]
+
+    def header_error(self, index, beat, header):
+        self.headers[index * BEATS + beat] = header
+        self.current["ingress_errors"] += 1
+
+    def reply(self, word, anchor, anchor_row, delay, flags, target=0):
+        self.replies.append(dict(word=word, anchor=anchor, anchor_row=anchor_row, delay=delay, flags=flags,
+                                 target=target))
+
+    def peers(self):
+        return [source for source in range(8) if source != self.current["rank"]]
+
+    def word(self, value, number, source):
+        return stat_word(value, number, source) | (self.rng.getrandbits(13) << 51)
+
+    def replies_for(self, index, timing, order=None, skip=()):
+        """timing: one (anchor, anchor_row, delay) per peer slot, or one for all seven."""
+        stats = self.data.rows[self.rows[index][0]]["peer_stats"]
+        sources = self.peers()
+        if not isinstance(timing, list):
+            timing = [timing] * PEERS
+        slots = list(order) if order is not None else list(range(PEERS))
+        for slot in slots:
+            if slot in skip:
+                continue
+            anchor, anchor_row, delay = timing[slot]
+            self.reply(self.word(stats[slot], self.number(index), sources[slot]), anchor, anchor_row, delay,
+                       LEGIT, index)
+
+    def legit_word(self, index, slot):
+        stats = self.data.rows[self.rows[index][0]]["peer_stats"]
+        return self.word(stats[slot], self.number(index), self.peers()[slot])
+
+    def bad_reply(self, word, anchor, anchor_row, delay):
+        self.reply(word, anchor, anchor_row, delay, ERROR)
+        self.current["stat_errors"] += 1
+
+    def other_value(self, value):
+        return (value ^ (1 << self.rng.randint(0, 22)) ^ 0x00400000) & 0x7FFFFFFF
+
+    def write(self, directory):
+        self.close()
+        os.makedirs(directory, exist_ok=True)
+        write_hex(os.path.join(directory, "rows.hex"), [s | (n << 16) for s, n in self.rows], 64)
+        write_hex(os.path.join(directory, "headers.hex"), self.headers, 32)
+        write_hex(os.path.join(directory, "stream.hex"), self.items, 32)
+        replies = [r["word"] | (r["anchor_row"] << 64) | (r["anchor"] << 80) | (r["flags"] << 84)
+                   | (r["target"] << 88) | (r["delay"] << 104) for r in self.replies]
+        write_hex(os.path.join(directory, "replies.hex"), replies, 128)
+        segments = [s["row_first"] | (s["row_count"] << 16) | (s["item_first"] << 32) | (s["item_count"] << 48)
+                    | (s["reply_first"] << 64) | (s["reply_count"] << 80) | (s["rank"] << 96)
+                    | (s["epsilon"] << 128) | (s["stat_errors"] << 160) | (s["ingress_errors"] << 168)
+                    for s in self.segments]
+        write_hex(os.path.join(directory, "segments.hex"), segments, 256)
+
+    def verify(self, limits):
+        self.close()
+        assert len(self.rows) <= limits["rows"], self.name
+        assert len(self.items) <= limits["items"], self.name
+        assert len(self.replies) <= limits["replies"], self.name
+        assert len(self.segments) <= limits["segments"], self.name
+        for segment in self.segments:
+            first, count = segment["row_first"], segment["row_count"]
+            items = self.items[segment["item_first"]:segment["item_first"] + segment["item_count"]]
+            rows = [(item >> 6, item & 63) for item in items if not item >> 31]
+            assert rows == [(first + n // BEATS, n % BEATS) for n in range(count * BEATS)], self.name
+            gamma = [item for item in items if item >> 31]
+            assert len(gamma) % BEATS == 0, self.name
+            for reply in self.replies[segment["reply_first"]:segment["reply_first"] + segment["reply_count"]]:
+                if reply["anchor"] != AT_START:
+                    assert first <= reply["anchor_row"] < first + count, self.name
+            legit = {}
+            for reply in self.replies[segment["reply_first"]:segment["reply_first"] + segment["reply_count"]]:
+                if reply["flags"] & LEGIT:
+                    legit.setdefault(reply["target"], set()).add((reply["word"] >> 48) & 7)
+            for index in range(first, first + count):
+                assert legit.get(index) == set(self.peers_of(segment)), (self.name, index)
+
+    @staticmethod
+    def peers_of(segment):
+        return [source for source in range(8) if source != segment["rank"]]
+
+
+def quick(delay):
+    return (AT_STATISTIC, None, delay)
+
+
+def at(anchor, row, delay):
+    return (anchor, row, delay)
+
+
+def fill(timing, index):
+    # anchors given without a row refer to the row itself
+    if isinstance(timing, list):
+        return [(a, index if r is None else r, d) for a, r, d in timing]
+    a, r, d = timing
+    return (a, index if r is None else r, d)
+
+
+def add_replies(test, index, timing, order=None, skip=()):
+    test.replies_for(index, fill(timing, index), order, skip)
+
+
+def shuffled(rng):
+    order = list(range(PEERS))
+    rng.shuffle(order)
+    return order
+
+
+def spread(rng, low, high):
+    return [quick(rng.randint(low, high)) for _ in range(PEERS)]
+
+
+def workload(data):
+    test = Test("workload", data, 101)
+    rng = test.rng
+    test.segment(3, data.model.epsilon)
+    test.gamma(0)
+    for n in range(32):
+        index = test.row(n, 0x0100 + n)
+        kind = n % 8
+        if kind in (0, 4):
+            timing = quick(rng.randint(0, 16))
+        elif kind in (1, 5):
+            timing = quick(rng.randint(220, 300))
+        elif kind == 2:
+            timing = spread(rng, 0, 120)
+        elif kind == 3:
+            timing = [at(AT_LAST_BEAT, None, rng.randint(0, 20)) for _ in range(3)] + spread(rng, 300, 420)[:4]
+        elif kind == 6:
+            timing = spread(rng, 0, 200)
+            timing[rng.randrange(PEERS)] = quick(rng.randint(800, 900))
+        else:
+            timing = spread(rng, 400, 600)
+        add_replies(test, index, timing, shuffled(rng))
+    return test
+
+
+def back_to_back(data):
+    test = Test("r1_back_to_back_replies", data, 102)
+    rng = test.rng
+    test.segment(6, data.model.epsilon)
+    test.gamma(0)
+    for n in range(8):
+        index = test.row(8 + n, 0x0200 + n)
+        order = [list(range(PEERS)), list(reversed(range(PEERS))), shuffled(rng)][n % 3]
+        add_replies(test, index, quick(8 + 72 * n), order)
+    return test
+
+
+def reply_order(data):
+    test = Test("r2_reply_order", data, 103)
+    rng = test.rng
+    test.segment(2, data.model.epsilon)
+    test.gamma(0)
+    for n in range(6):
+        index = test.row(n, 0x2000 + n)
+        add_replies(test, index, [quick(4 + slot) for slot in range(PEERS)], list(range(PEERS)))
+    for n in range(6):
+        index = test.row(n, 0x2006 + n)
+        timing = [at(AT_LAST_BEAT, None, 2 * slot) if slot < 2 else quick(rng.randint(0, 200))
+                  for slot in range(PEERS)]
+        add_replies(test, index, timing, list(reversed(range(PEERS))))
+    return test
+
+
+def reply_errors(data):
+    test = Test("reply_errors", data, 104)
+    rng = test.rng
+    rank = 5
+    test.segment(rank, data.model.epsilon)
+    test.gamma(0)
+    rows = [test.row(n, 0xFFF0 + n) for n in range(34)]
+    peers = test.peers()
+
+    def normal(index):
+        add_replies(test, index, spread(rng, 0, 150), shuffled(rng))
+
+    for index in rows:
+        if index == 1:
+            # a word for row 33, which shares the entry, while row 1 is open
+            add_replies(test, index, [quick(5 + slot) for slot in range(3)] + [quick(40 + slot) for slot in range(4)])
+            stats = data.rows[test.rows[33][0]]["peer_stats"]
+            test.bad_reply(test.word(test.other_value(stats[4]), test.number(33), peers[4]), AT_STATISTIC, 1, 20)
+        elif index == 2:
+            # held open by one peer until row 17 has started
+            timing = [quick(10 + slot) for slot in range(PEERS)]
+            timing[6] = at(AT_FIRST_BEAT, 17, 60)
+            add_replies(test, index, timing)
+        elif index == 4:
+            # a duplicate with another value
+            add_replies(test, index, [quick(10)] + [quick(40 + slot) for slot in range(6)])
+            stats = data.rows[test.rows[4][0]]["peer_stats"]
+            test.bad_reply(test.word(test.other_value(stats[0]), test.number(4), peers[0]), AT_STATISTIC, 4, 20)
+        elif index == 6:
+            # a word whose source is this rank
+            add_replies(test, index, [quick(5 + slot) for slot in range(PEERS)])
+            test.bad_reply(test.word(0x3F800000, test.number(6), rank), AT_STATISTIC, 6, 3)
+        elif index == 20:
+            add_replies(test, index, [at(AT_FIRST_BEAT, 10, 0)] + spread(rng, 0, 100)[:6])
+        elif index == 25:
+            add_replies(test, index, [at(AT_FIRST_BEAT, 12, 3), at(AT_FIRST_BEAT, 13, 3)] + spread(rng, 0, 100)[:5])
+        elif index == 33:
+            # leads the oldest open row (row 2) by 31 rows, then a duplicate of it
+            add_replies(test, index, [at(AT_FIRST_BEAT, 17, 5)] + spread(rng, 0, 100)[:6])
+            stats = data.rows[test.rows[33][0]]["peer_stats"]
+            test.bad_reply(test.word(test.other_value(stats[0]), test.number(33), peers[0]), AT_FIRST_BEAT, 17, 10)
+            # a word for row 1 while the shared entry holds row 33
+            stats = data.rows[test.rows[1][0]]["peer_stats"]
+            test.bad_reply(test.word(stats[2], test.number(1), peers[2]), AT_FIRST_BEAT, 17, 20)
+        else:
+            normal(index)
+
+    # headers that disagree with the row count
+    header = test.headers[8 * BEATS + 10]
+    test.header_error(8, 10, (header & ~(0x3F << 16)) | (11 << 16))
+    header = test.headers[9 * BEATS]
+    test.header_error(9, 0, (header & ~0xFFFF) | ((test.number(9) + 5) & 0xFFFF))
+    return test
+
+
+def credit_gaps(data):
+    test = Test("r11_credit_gaps", data, 105)
+    rng = test.rng
+    test.segment(1, data.model.epsilon)
+    test.gamma(0)
+    for n in range(22):
+        index = test.row(n + 2, 0x3000 + n)
+        if n == 19:
+            add_replies(test, index, at(AT_EGRESS_DONE, 16, 400), shuffled(rng))
+        else:
+            add_replies(test, index, spread(rng, 0, 30), shuffled(rng))
+    return test
+
+
+def layer_change(data):
+    test = Test("r10_layer_change", data, 106)
+    rng = test.rng
+    test.segment(6, data.model.epsilon)
+    test.gamma(0)
+    layers = [5, 5, 1, 3]
+    index = 0
+    for layer, count in enumerate(layers):
+        for n in range(count):
+            test.row(index, 0x0400 + index, stream=False)
+            last = n == count - 1
+            if last and layer + 1 < len(layers):
+                # the next layer's gamma fills the idle cycles of the last row
+                for beat in range(BEATS):
+                    test.row_items(index, [beat])
+                    test.gamma(layer + 1, [beat])
+            else:
+                test.row_items(index)
+            index += 1
+    for index in range(len(test.rows)):
+        if index in (8, 9):
+            # keep layer 1 rows open while the layer 3 load arrives
+            timing = spread(rng, 500, 700)
+        else:
+            timing = spread(rng, 0, 60)
+        add_replies(test, index, timing, shuffled(rng))
+    return test
+
+
+def special_values(data):
+    test = Test("fp_special_values", data, 107)
+    rng = test.rng
+    number = 0x7FFC
+    index = 0
+    for segment, epsilon in enumerate(SPECIAL_EPSILONS):
+        test.segment(0, epsilon)
+        if segment == 0:
+            test.gamma(0)
+        count = 9 if segment == 0 else 1
+        for _ in range(count):
+            row = test.row(index, number)
+            add_replies(test, row, spread(rng, 0, 80), shuffled(rng))
+            index += 1
+            number += 1
+    return test
+
+
+def core_reset(data):
+    test = Test("r8_core_reset", data, 108)
+    rng = test.rng
+    test.segment(2, data.model.epsilon)
+    test.gamma(0)
+    for n in range(8):
+        index = test.row(10 + n, 0x0300 + n)
+        add_replies(test, index, spread(rng, 0, 60), shuffled(rng))
+    test.segment(7, data.model.epsilon)
+    test.gamma(0)
+    for n in range(6):
+        index = test.row(20 + n, 0xFFFC + n)
+        add_replies(test, index, spread(rng, 0, 120), shuffled(rng))
+    return test
+
+
+def axi_reset(data):
+    test = Test("r7_axi_reset", data, 109)
+    rng = test.rng
+    rank = 4
+    test.segment(rank, data.model.epsilon)
+    test.gamma(0)
+    for n in range(12):
+        index = test.row(n, 0x1230 + n)
+        if n == 1:
+            add_replies(test, index, [quick(10)] + [quick(40 + slot) for slot in range(6)])
+            stats = data.rows[test.rows[1][0]]["peer_stats"]
+            test.bad_reply(test.word(test.other_value(stats[0]), test.number(1), test.peers()[0]),
+                           AT_STATISTIC, 1, 20)
+        else:
+            add_replies(test, index, spread(rng, 0, 60), shuffled(rng))
+    header = test.headers[2 * BEATS + 5]
+    test.header_error(2, 5, header ^ (1 << 20))
+    return test
+
+
+def early_peer(data):
+    test = Test("early_peer", data, 110)
+    rng = test.rng
+    test.segment(1, data.model.epsilon)
+    test.gamma(0)
+    for n in range(2):
+        index = test.row(30 + n, 0x0010 + n)
+        add_replies(test, index, spread(rng, 0, 40), shuffled(rng))
+    rank = 5
+    test.segment(rank, data.model.epsilon)
+    test.gamma(0)
+    rows = [test.row(32 + n, 0x0800 + n) for n in range(3)]
+    # offered before RANK is written: one from this rank's own source, then two early peers
+    stats = data.rows[test.rows[rows[0]][0]]["peer_stats"]
+    test.bad_reply(test.word(stats[0], test.number(rows[0]), rank), AT_START, 0, 0)
+    add_replies(test, rows[0], [at(AT_START, 0, 0)] + spread(rng, 0, 40)[:6])
+    add_replies(test, rows[1], [at(AT_START, 0, 1)] + spread(rng, 0, 40)[:6])
+    add_replies(test, rows[2], spread(rng, 0, 40), shuffled(rng))
+    return test
+
+
+def rank_write_in_reset(data):
+    test = Test("rank_write_in_reset", data, 111)
+    rng = test.rng
+    for segment, rank in enumerate((2, 5, 4, 6)):
+        test.segment(rank, data.model.epsilon)
+        test.gamma(0)
+        for n in range(2):
+            index = test.row(26 + 2 * segment + n, 0x0040 + 0x10 * segment + n)
+            add_replies(test, index, spread(rng, 0, 40), shuffled(rng))
+    return test
+
+
+def burst(data):
+    test = Test("burst_completed_rows", data, 112)
+    rng = test.rng
+    test.segment(7, data.model.epsilon)
+    test.gamma(0)
+    slow = 2
+    for n in range(10):
+        index = test.row(n + 12, 0x0A00 + n)
+        if 2 <= n <= 5:
+            timing = spread(rng, 0, 30)
+            timing[slow] = at(AT_STATISTIC, 5, 30)
+            order = [slot for slot in range(PEERS) if slot != slow] + [slow]
+            add_replies(test, index, timing, order, skip=(slow,))
+        else:
+            add_replies(test, index, spread(rng, 0, 30), shuffled(rng))
+    # the slow peer's four words, in row order and back to back
+    for n in range(2, 6):
+        index = n
+        test.reply(test.legit_word(index, slow), AT_STATISTIC, 5, 30, LEGIT, index)
+    return test
+
+
+SETS = {"mixed": mixed_set, "ties": ties_set, "layers": layers_set, "special": special_set}
+
+TESTS = [
+    ("workload", "mixed", workload),
+    ("r1_back_to_back_replies", "mixed", back_to_back),
+    ("r2_reply_order", "ties", reply_order),
+    ("reply_errors", "mixed", reply_errors),
+    ("r11_credit_gaps", "mixed", credit_gaps),
+    ("r10_layer_change", "layers", layer_change),
+    ("fp_special_values", "special", special_values),
+    ("r8_core_reset", "mixed", core_reset),
+    ("r7_axi_reset", "mixed", axi_reset),
+    ("early_peer", "mixed", early_peer),
+    ("rank_write_in_reset", "mixed", rank_write_in_reset),
+    ("burst_completed_rows", "mixed", burst),
+]
+
+# array sizes of the testbench
+LIMITS = {"set_rows": 48, "loads": 8, "rows": 48, "items": (48 + 8) * BEATS, "replies": 512, "segments": 8}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=HERE, help="directory for the case files")
+    parser.add_argument("--only", nargs="*", help="tests to write (default all)")
+    args = parser.parse_args()
+
+    selected = [entry for entry in TESTS if not args.only or entry[0] in args.only]
+    sets = {}
+    for _, set_name, _ in selected:
+        if set_name not in sets:
+            sets[set_name] = SETS[set_name]()
+            data = sets[set_name]
+            assert len(data.rows) <= LIMITS["set_rows"] and len(data.gammas) <= LIMITS["loads"]
+            data.write(os.path.join(args.out, "set_" + set_name))
+    for name, set_name, build in selected:
+        test = build(sets[set_name])
+        test.verify(LIMITS)
+        test.write(os.path.join(args.out, name))
+        print("%-26s %3d rows %5d items %4d replies %d segments" % (
+            name, len(test.rows), len(test.items), len(test.replies), len(test.segments)))
+
+
+if __name__ == "__main__":
+    main()
