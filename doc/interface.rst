@@ -5,7 +5,7 @@ Leoben-ARN has two clocks, seven streams and an AXI4-Lite register slave.
 This document gives what is seen at the ports of ``leoben_arn`` and of its
 hardened slice ``arn_slice``, the message formats, the register map, the
 behaviour of each reset and the outcome wherever two requests meet on one
-resource. The numeric definitions are in the plan (section Numeric formats).
+resource. The numeric definitions are in the document Numeric formats.
 
 Clocks and resets
 -----------------
@@ -242,7 +242,8 @@ and takes a row beat once the heads of all three hold one (for ``fab_res``, a
 beat with ``fab_res_gamma`` = 0). At most one row beat is taken every two
 cycles. The first beat of a
 row is held back while the row-buffer slot ``row[3:0]`` is still in use by an
-earlier row, and while sixteen rows are in flight.
+earlier row, and until the statistic word of the slot's previous row has been
+sent on ``st_out``.
 
 After a core reset the block takes the row number of the first beat from its
 header and counts rows itself from then on. Each accepted beat whose header
@@ -302,10 +303,17 @@ for row n is stored in entry n[4:0] of the reply table, in the word of rank r.
      - dropped, STATUS.STAT_ERRORS incremented
    * - source rank equal to RANK
      - dropped, STATUS.STAT_ERRORS incremented
+   * - row n outside the window, (n - o) mod 2^16 >= 32 for the oldest open
+       row o
+     - dropped, STATUS.STAT_ERRORS incremented
 
 A peer can lead this rank's oldest open row by at most 31 rows, because it
 needs this rank's statistic before it frees a slot, so every legal reply finds
-its entry free or holding its own row.
+its entry free or holding its own row. The window test starts with the first
+row beat after a core reset, which sets o. Before it only the tag test acts,
+so that peer words sent after RANK is written but before the first row beat
+are kept. A late copy of a word whose row is already normalized falls outside
+the window and is dropped.
 
 The oldest row whose own statistic is known is normalized once its entry holds
 the words of all seven peers. One adder forms own + replies + 8,192 x EPSILON
