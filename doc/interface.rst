@@ -41,10 +41,10 @@ Clocks and resets
 
 Both resets are sampled on a rising edge of their own clock and must be held
 low for at least 16 cycles of ``clk``. The AXI master runs on the same
-``axi_clk``. The readies and valids named below are low from the first edge
-after the one at which their reset is first sampled low. A transfer at that
-first edge is discarded with the rest of the traffic in flight (an AXI
-transaction is then answered as described below).
+``axi_clk``. The readies and valids named below are low at every edge after
+the first one that samples their reset low. A transfer at that first edge is
+discarded with the rest of the traffic in flight (an AXI transaction is then
+answered as described below).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -64,10 +64,10 @@ RANK has been written once (STATUS.CONFIGURED is 1). A peer statistic that is
 offered earlier waits in the link layer and is taken, with its source rank
 compared against the new RANK, once RANK is written.
 
-An AXI transaction whose AW and W (or AR) handshakes completed before the core
-reset was seen is answered with SLVERR and has no effect if the core domain is
-in reset when it would take effect. The response itself is always given
-unless ``axi_aresetn`` is also low.
+An AXI transaction any of whose handshakes takes place at an edge that
+samples ``rst_n`` low, or that would take effect while the core domain is in
+reset, is answered with SLVERR, read data 0, and has no effect. The response
+itself is always given unless ``axi_aresetn`` is also low.
 
 A core reset is applied to the whole scale-up group at once: to all eight
 ranks, to both sides of the link layer and to the local memory fabric. All of
@@ -85,7 +85,9 @@ AXI reset alone
 
 While ``axi_aresetn`` is low, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low and the AXI
-handshake state is cleared. The error counts in STATUS are cleared. RANK,
+handshake state is cleared. A transfer at the first edge that samples
+``axi_aresetn`` low has no effect and gets no response. The error counts in
+STATUS are cleared. RANK,
 EPSILON, LAYER, the gamma bank bit and the datapath keep their state and
 traffic goes on. An access offered in the first ``axi_clk`` cycle after
 ``axi_aresetn`` rises is accepted and completed normally.
@@ -240,7 +242,10 @@ buffer behind its port register, so the three transfers of one beat need not
 take place in the same cycle. The block joins the streams behind the buffers
 and takes a row beat once the heads of all three hold one (for ``fab_res``, a
 beat with ``fab_res_gamma`` = 0). At most one row beat is taken every two
-cycles. The first beat of a
+cycles. The depth of the buffers is not part of the interface, so a source
+must not rely on one stream being taken ahead of the others. A beat is at
+ingress in the cycle of the last of its three transfers, and the latency
+bounds count from that cycle. The first beat of a
 row is held back while the row-buffer slot ``row[3:0]`` is still in use by an
 earlier row, and until the statistic word of the slot's previous row has been
 sent on ``st_out``.

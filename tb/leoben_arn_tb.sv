@@ -187,6 +187,7 @@ module leoben_arn_tb;
   int lnk_next = 0;
   int part_next = 0;
   int res_next = 0;
+  int res_rows = 0;
   bit lnk_offer = 1'b0;
   bit part_offer = 1'b0;
   bit res_offer = 1'b0;
@@ -198,6 +199,7 @@ module leoben_arn_tb;
   int part_gap = 0;
   int res_gap = 0;
   int beats_accepted = 0;
+  int ingress_lead = 0;
   int gamma_beats = 0;
   int loads_done = 0;
 
@@ -253,10 +255,15 @@ module leoben_arn_tb;
   int core_reset_cycle = 0;
   int core_release_cycle = 0;
   bit core_released_now = 1'b0;
+  bit core_entering = 1'b0;
+  int core_reset_edges = 0;
+  int core_reset_axi_edges = 0;
+  bit credit_at_reset_edge = 1'b0;
   bit axi_reset_request = 1'b0;
   int axi_reset_length = 24;
   int axi_reset_count = 0;
   bit axi_released_now = 1'b0;
+  int axi_reset_edges = 0;
   bit reset_after_write = 1'b0;
   bit reset_after_read = 1'b0;
   bit configured = 1'b0;
@@ -280,10 +287,13 @@ module leoben_arn_tb;
   logic [1:0] write_response = '0;
   int write_start_cycle = 0;
   int write_accept_cycle = 0;
+  bit write_part_in_reset = 1'b0;
+  bit write_accept_in_reset = 1'b0;
   bit read_busy = 1'b0;
   logic [11:0] read_address = '0;
   int read_hold = HOLD_NONE;
   bit read_ar_done = 1'b0;
+  bit read_ar_in_reset = 1'b0;
   bit read_aborted = 1'b0;
   logic [31:0] read_data = '0;
   logic [1:0] read_response = '0;
@@ -521,9 +531,15 @@ module leoben_arn_tb;
 
     core_released_now = 1'b0;
     axi_released_now = 1'b0;
+    core_entering = 1'b0;
 
+    // the sources and the master are reset by the same edge as the block, so they
+    // drive that edge as usual and drop their traffic after it
     if (!rst_n) begin
       core_reset_count++;
+      if (core_reset_count == 1) begin
+        enter_core_reset();
+      end
       if (core_reset_count >= core_reset_length && axi_clk) begin
         rst_n = 1'b1;
         core_released_now = 1'b1;
@@ -534,12 +550,17 @@ module leoben_arn_tb;
       rst_n = 1'b0;
       core_reset_count = 0;
       core_reset_cycle = cycle;
-      enter_core_reset();
+      core_reset_edges = 0;
+      core_reset_axi_edges = 0;
+      core_entering = 1'b1;
     end
 
     if (axi_clk) begin
       if (!axi_aresetn) begin
         axi_reset_count += 2;
+        if (axi_reset_count == 2) begin
+          enter_axi_reset();
+        end
         if (axi_reset_count >= axi_reset_length) begin
           axi_aresetn = 1'b1;
           axi_released_now = 1'b1;
@@ -548,12 +569,12 @@ module leoben_arn_tb;
         axi_reset_request = 1'b0;
         axi_aresetn = 1'b0;
         axi_reset_count = 0;
-        enter_axi_reset();
+        axi_reset_edges = 0;
       end
     end
 
     // sources
-    if (segment_active && rst_n) begin
+    if (segment_active && (rst_n || core_entering)) begin
       if (!lnk_offer && lnk_next < row_count * BEATS && !chance(lnk_gap)) begin
         lnk_offer = 1'b1;
       end
@@ -613,7 +634,7 @@ module leoben_arn_tb;
 
     // credits
     lnk_out_credit = 1'b0;
-    if (rst_n) begin
+    if (rst_n || (core_entering && credit_mode == CREDIT_PLENTY)) begin
       case (credit_mode)
         CREDIT_PLENTY: lnk_out_credit = credits < credit_limit && chance(credit_percent);
         CREDIT_BUDGET: begin
@@ -626,6 +647,10 @@ module leoben_arn_tb;
       endcase
     end else if (credit_reset_tail > 0 && core_reset_count + credit_reset_tail >= core_reset_length) begin
       lnk_out_credit = 1'b1;
+    end
+    if (core_entering && credit_at_reset_edge) begin
+      lnk_out_credit = 1'b1;
+      credit_at_reset_edge = 1'b0;
     end
     if (core_released_now && credit_at_release) begin
       lnk_out_credit = 1'b1;
@@ -647,7 +672,7 @@ module leoben_arn_tb;
     bit w_on;
     bit ar_on;
 
-    if (!axi_aresetn) begin
+    if (!axi_aresetn && axi_reset_count > 0) begin
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       axi_arvalid = 1'b0;
@@ -727,14 +752,18 @@ module leoben_arn_tb;
     watchdog();
   endtask
 
+  // readies and valids may be high only at the first edge that samples the reset low
   task automatic check_reset_rules();
     if (!rst_n) begin
-      assert (!lnk_in_ready && !fab_part_ready && !fab_res_ready && !st_in_ready)
-      else $error("cycle %0d: ready high while rst_n is low (lnk_in %0d, fab_part %0d, fab_res %0d, st_in %0d)",
-                  cycle, lnk_in_ready, fab_part_ready, fab_res_ready, st_in_ready);
-      assert (!lnk_out_valid && !st_out_valid && !fab_wb_valid)
-      else $error("cycle %0d: valid high while rst_n is low (lnk_out %0d, st_out %0d, fab_wb %0d)",
-                  cycle, lnk_out_valid, st_out_valid, fab_wb_valid);
+      core_reset_edges++;
+      if (core_reset_edges > 1) begin
+        assert (!lnk_in_ready && !fab_part_ready && !fab_res_ready && !st_in_ready)
+        else $error("cycle %0d: ready high at clk edge %0d with rst_n low (lnk_in %0d, fab_part %0d, fab_res %0d, st_in %0d)",
+                    cycle, core_reset_edges, lnk_in_ready, fab_part_ready, fab_res_ready, st_in_ready);
+        assert (!lnk_out_valid && !st_out_valid && !fab_wb_valid)
+        else $error("cycle %0d: valid high at clk edge %0d with rst_n low (lnk_out %0d, st_out %0d, fab_wb %0d)",
+                    cycle, core_reset_edges, lnk_out_valid, st_out_valid, fab_wb_valid);
+      end
     end else if (!configured) begin
       assert (!lnk_in_ready && !fab_part_ready && !fab_res_ready && !st_in_ready)
       else $error("cycle %0d: ready high before RANK is written (lnk_in %0d, fab_part %0d, fab_res %0d, st_in %0d)",
@@ -746,48 +775,22 @@ module leoben_arn_tb;
   endtask
 
   task automatic sample_ingress();
-    bit take_link;
-    bit take_part;
-    bit take_res;
-    bit take_row;
-    bit take_gamma;
     int row;
     int beat;
+    int lead;
     logic [31:0] item;
 
-    take_link = lnk_in_valid && lnk_in_ready;
-    take_part = fab_part_valid && fab_part_ready;
-    take_res = fab_res_valid && fab_res_ready;
-    take_row = take_res && !fab_res_gamma;
-    take_gamma = take_res && fab_res_gamma;
-    assert (take_link == take_part && take_link == take_row)
-    else $error("cycle %0d: ingress transfers are not joined (lnk_in %0d, fab_part %0d, fab_res row beat %0d)",
-                cycle, take_link, take_part, take_row);
-    assert (!(take_gamma && take_link))
-    else $error("cycle %0d: a gamma beat is taken together with a row beat", cycle);
-
-    if (take_link) begin
-      row = row_first + lnk_next / BEATS;
-      beat = lnk_next % BEATS;
+    if (lnk_in_valid && lnk_in_ready) begin
       lnk_next++;
       lnk_offer = 1'b0;
-      beats_accepted++;
       progress_cycle = cycle;
-      if (beat == 0) begin
-        first_beat_cycle[row] = cycle;
-        gamma_before_row[row] = gamma_beats;
-        fire_anchor(AT_FIRST_BEAT, row, cycle);
-      end
-      if (beat == BEATS - 1) begin
-        last_beat_cycle[row] = cycle;
-        fire_anchor(AT_LAST_BEAT, row, cycle);
-      end
     end
-    if (take_part) begin
+    if (fab_part_valid && fab_part_ready) begin
       part_next++;
       part_offer = 1'b0;
+      progress_cycle = cycle;
     end
-    if (take_res) begin
+    if (fab_res_valid && fab_res_ready) begin
       item = test_stream[item_first + res_next];
       res_next++;
       res_offer = 1'b0;
@@ -797,7 +800,38 @@ module leoben_arn_tb;
         if (item[5:0] == 6'd63) begin
           loads_done++;
         end
+      end else begin
+        if (item[5:0] == 6'd0) begin
+          gamma_before_row[row_first + res_rows / BEATS] = gamma_beats;
+        end
+        res_rows++;
       end
+    end
+
+    // a row beat is there once the last of its three streams has delivered it
+    while (beats_accepted < lnk_next && beats_accepted < part_next && beats_accepted < res_rows) begin
+      row = row_first + beats_accepted / BEATS;
+      beat = beats_accepted % BEATS;
+      beats_accepted++;
+      if (beat == 0) begin
+        first_beat_cycle[row] = cycle;
+        fire_anchor(AT_FIRST_BEAT, row, cycle);
+      end
+      if (beat == BEATS - 1) begin
+        last_beat_cycle[row] = cycle;
+        fire_anchor(AT_LAST_BEAT, row, cycle);
+      end
+    end
+
+    lead = lnk_next;
+    if (part_next > lead) begin
+      lead = part_next;
+    end
+    if (res_rows > lead) begin
+      lead = res_rows;
+    end
+    if (lead - beats_accepted > ingress_lead) begin
+      ingress_lead = lead - beats_accepted;
     end
   endtask
 
@@ -839,6 +873,9 @@ module leoben_arn_tb;
       end else begin
         row = row_first + wb_next / BEATS;
         beat = wb_next % BEATS;
+        check(wb_next < beats_accepted,
+              $sformatf("fab_wb beat %0d of row 0x%04h before all three of its ingress beats", beat,
+                        row_number(row)));
         expected = set_writeback[set_row(row) * BEATS + beat];
         if (fab_wb_data != expected) begin
           mismatch("fab_wb_data", row, beat, expected, fab_wb_data, 256);
@@ -959,18 +996,32 @@ module leoben_arn_tb;
     bit take_b;
     bit take_ar;
     bit take_r;
+    bit ready_free;
+    bit response_free;
+
+    // reset edges, counted on axi_clk
+    if (!rst_n) begin
+      core_reset_axi_edges++;
+    end
     if (!axi_aresetn) begin
-      assert (!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid)
-      else $error("cycle %0d: AXI handshake high while axi_aresetn is low (aw %0d, w %0d, ar %0d, b %0d, r %0d)",
-                  cycle, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid);
+      axi_reset_edges++;
+    end
+    ready_free = (rst_n || core_reset_axi_edges == 1) && (axi_aresetn || axi_reset_edges == 1);
+    response_free = axi_aresetn || axi_reset_edges == 1;
+    if (!axi_aresetn) begin
+      assert (response_free || (!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid))
+      else $error("cycle %0d: AXI handshake high at axi_clk edge %0d with axi_aresetn low (aw %0d, w %0d, ar %0d, b %0d, r %0d)",
+                  cycle, axi_reset_edges, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid);
+    end
+    if (!rst_n) begin
+      assert (ready_free || (!axi_awready && !axi_wready && !axi_arready))
+      else $error("cycle %0d: AXI ready high at axi_clk edge %0d with rst_n low (aw %0d, w %0d, ar %0d)",
+                  cycle, core_reset_axi_edges, axi_awready, axi_wready, axi_arready);
+    end
+    if (!axi_aresetn) begin
       b_stalled = 1'b0;
       r_stalled = 1'b0;
       return;
-    end
-    if (!rst_n) begin
-      assert (!axi_awready && !axi_wready && !axi_arready)
-      else $error("cycle %0d: AXI ready high while rst_n is low (aw %0d, w %0d, ar %0d)",
-                  cycle, axi_awready, axi_wready, axi_arready);
     end
     take_aw = axi_awvalid && axi_awready;
     take_w = axi_wvalid && axi_wready;
@@ -989,7 +1040,10 @@ module leoben_arn_tb;
     if (take_b) begin
       write_response = axi_bresp;
       write_busy = 1'b0;
-      if (axi_bresp == OKAY && core_reset_cycle < write_accept_cycle) begin
+      check(!write_accept_in_reset || axi_bresp == SLVERR,
+            $sformatf("write to 0x%03h accepted with rst_n low answered %0d, expected SLVERR", write_address,
+                      axi_bresp));
+      if (axi_bresp == OKAY && !write_accept_in_reset && core_reset_cycle < write_accept_cycle) begin
         apply_write();
       end
     end
@@ -1005,6 +1059,9 @@ module leoben_arn_tb;
       else $error("cycle %0d: R without an accepted read", cycle);
     end
     if (take_r) begin
+      check(!read_ar_in_reset || axi_rresp == SLVERR,
+            $sformatf("read of 0x%03h accepted with rst_n low answered %0d, expected SLVERR", read_address,
+                      axi_rresp));
       read_data = axi_rdata;
       read_response = axi_rresp;
       read_busy = 1'b0;
@@ -1018,9 +1075,13 @@ module leoben_arn_tb;
     if (take_w) begin
       write_w_done = 1'b1;
     end
+    if ((take_aw || take_w) && !rst_n) begin
+      write_part_in_reset = 1'b1;
+    end
     if ((take_aw || take_w) && write_aw_done && write_w_done) begin
       write_accept_cycle = cycle;
-      if (write_address == REG_RANK) begin
+      write_accept_in_reset = !rst_n;
+      if (write_address == REG_RANK && rst_n) begin
         configured = 1'b1;
         configured_cycle = cycle;
       end
@@ -1031,6 +1092,7 @@ module leoben_arn_tb;
     end
     if (take_ar) begin
       read_ar_done = 1'b1;
+      read_ar_in_reset = !rst_n;
       if (reset_after_read) begin
         reset_after_read = 1'b0;
         core_reset_request = 1'b1;
@@ -1065,10 +1127,9 @@ module leoben_arn_tb;
       stop_bench("watchdog: run exceeded its cycle limit");
     end
     if (segment_active && cycle - progress_cycle > STALL_LIMIT) begin
-      stop_bench($sformatf({"no progress for %0d cycles in segment %0d: lnk_in %0d/%0d, fab_res %0d/%0d, ",
-                            "fab_wb %0d, st_out %0d/%0d, lnk_out %0d, replies %0d/%0d, credits %0d"},
-                           STALL_LIMIT, segment, lnk_next, row_count * BEATS, res_next, item_count, wb_next,
-                           st_next, row_count, out_next, replies_sent, reply_count, credits));
+      stop_bench($sformatf("no progress for %0d cycles in segment %0d: lnk_in %0d/%0d, fab_part %0d/%0d, fab_res %0d/%0d, fab_wb %0d, st_out %0d/%0d, lnk_out %0d, replies %0d/%0d, credits %0d",
+                           STALL_LIMIT, segment, lnk_next, row_count * BEATS, part_next, row_count * BEATS, res_next,
+                           item_count, wb_next, st_next, row_count, out_next, replies_sent, reply_count, credits));
     end
     if (write_busy && write_hold == HOLD_NONE && cycle - write_start_cycle > AXI_LIMIT) begin
       stop_bench($sformatf("AXI write to 0x%03h not answered", write_address));
@@ -1116,6 +1177,8 @@ module leoben_arn_tb;
     write_w_delay = order == 1 ? 2 : 0;
     write_aw_done = 1'b0;
     write_w_done = 1'b0;
+    write_part_in_reset = 1'b0;
+    write_accept_in_reset = 1'b0;
     write_hold = hold;
     write_aborted = 1'b0;
     write_start_cycle = cycle;
@@ -1137,6 +1200,7 @@ module leoben_arn_tb;
     end
     read_address = address;
     read_ar_done = 1'b0;
+    read_ar_in_reset = 1'b0;
     read_hold = hold;
     read_aborted = 1'b0;
     read_start_cycle = cycle;
@@ -1226,6 +1290,7 @@ module leoben_arn_tb;
     lnk_next = 0;
     part_next = 0;
     res_next = 0;
+    res_rows = 0;
     lnk_offer = 1'b0;
     part_offer = 1'b0;
     res_offer = 1'b0;
@@ -1551,10 +1616,11 @@ module leoben_arn_tb;
       @(posedge clk);
     end
 
-    // reset the group in mid-row, with credits pulsed in the last reset cycles and
-    // the first cycle after it, and a RANK write offered in that first cycle
+    // reset the group in mid-row, with credits pulsed at the first reset edge, in the
+    // last reset cycles and in the first cycle after it, and a RANK write offered in that cycle
     rank = int'(test_segments[1][98:96]);
     credit_mode = CREDIT_OFF;
+    credit_at_reset_edge = 1'b1;
     credit_reset_tail = 2;
     credit_at_release = 1'b1;
     fork
@@ -1599,6 +1665,11 @@ module leoben_arn_tb;
       background_read(0, REG_STATUS, HOLD_NONE);
     join_none
     wait_cycles(2);
+
+    // a RANK write offered as the reset is applied is lost with the handshake state
+    fork
+      background_write(3, REG_RANK, {29'd0, ~model_rank}, HOLD_NONE);
+    join_none
     axi_reset_length = 20;
     axi_reset_request = 1'b1;
     while (axi_aresetn) begin
@@ -1607,6 +1678,8 @@ module leoben_arn_tb;
     reset_lnk = lnk_next;
     epsilon = {1'b0, model_epsilon};
     wait_background(0);
+    wait_background(3);
+    check(background_aborted[3], "RANK write offered as the AXI reset began was answered");
     fork
       background_write(1, REG_EPSILON, epsilon, HOLD_AXI_RELEASE);
       background_read(2, REG_RANK, HOLD_AXI_RELEASE);
@@ -1653,7 +1726,8 @@ module leoben_arn_tb;
     begin_segment(1);
     write_register(REG_EPSILON, test_segments[1][159:128]);
     wait_cycles(200);
-    check(replies_sent == 0 && beats_accepted == 0 && res_next == 0, "traffic taken before RANK was written");
+    check(replies_sent == 0 && lnk_next == 0 && part_next == 0 && res_next == 0,
+          "traffic taken before RANK was written");
     write_register(REG_RANK, {29'd0, test_segments[1][98:96]});
     wait_segment();
     quiet_check(segment_stat_errors, 0);
@@ -1725,6 +1799,28 @@ module leoben_arn_tb;
     configure(3);
     run_segment(3);
     quiet_check(0, 0);
+
+    // a write offered as the reset begins meets the first axi_clk edge that samples
+    // rst_n low, and is answered SLVERR if it is taken there
+    @(posedge axi_clk);
+    fork
+      background_write(1, REG_EPSILON, test_segments[3][159:128] ^ 32'h0000_0100, HOLD_NONE);
+    join_none
+    core_reset_request = 1'b1;
+    wait_core_reset_done();
+    wait_background(1);
+    check(!background_aborted[1], "EPSILON write offered as the core reset began was not answered");
+    if (write_accept_in_reset) begin
+      $display("EPSILON write offered as the core reset began was taken in reset and answered %0d",
+               background_response[1]);
+    end else begin
+      check(write_part_in_reset || background_response[1] == OKAY,
+            $sformatf("EPSILON write taken after the core reset answered %0d", background_response[1]));
+      $display("EPSILON write offered as the core reset began was taken after it and answered %0d",
+               background_response[1]);
+    end
+    wait_cycles(8);
+    quiet_check(0, 0);
   endtask
 
   // start
@@ -1765,6 +1861,7 @@ module leoben_arn_tb;
       default: stop_bench({"unknown test ", test_name});
     endcase
 
+    $display("ingress streams led the joined row beats by at most %0d beats", ingress_lead);
     $display("FIGURE cycles %0d", cycle);
     if (mismatches > 0) begin
       $display("first mismatch: %s", first_mismatch);
