@@ -178,8 +178,12 @@ def _add_special(a, b):
     return a if infinite_a else b
 
 
+SUM_EXACT_OPERANDS = 4
+SUM_GUARD_PLACES = 32
+
+
 def fsum(operands):
-    total = 0
+    values = []
     infinite = False
     for x in operands:
         biased = (x >> 23) & 0xFF
@@ -188,12 +192,25 @@ def fsum(operands):
                 return FP32_QNAN
             infinite = True
         elif biased:
-            total += ((x & 0x7FFFFF) | 0x800000) << (biased - 1)
+            values.append((((x & 0x7FFFFF) | 0x800000) << (biased - 1), biased))
     if infinite:
         return FP32_INF
-    if total == 0:
+    if not values:
         return 0
-    return _pack32(False, total, -149)
+    # more than four operands: cut each one 32 places below the lsb of the
+    # largest, and let the cut bits act as a sticky bit below the window
+    cut = 0
+    if len(operands) > SUM_EXACT_OPERANDS:
+        cut = max(biased for _, biased in values) - 1 - SUM_GUARD_PLACES
+    total = 0
+    sticky = 0
+    for value, _ in values:
+        if cut > 0:
+            kept = (value >> cut) << cut
+            sticky |= int(kept != value)
+            value = kept
+        total += value
+    return _pack32(False, 2 * total + sticky, -150)
 
 
 def mul3(x, s, g):
