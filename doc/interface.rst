@@ -237,9 +237,9 @@ the row number increments by one per row (modulo 2^16).
 Link ingress
 ~~~~~~~~~~~~
 
-Each of ``lnk_in``, ``fab_part`` and ``fab_res`` has its own two-entry input
-buffer behind its port register, so the three transfers of one beat need not
-take place in the same cycle. The block joins the streams behind the buffers
+Each of ``lnk_in``, ``fab_part`` and ``fab_res`` has its own input buffer
+behind its port register, so the three transfers of one beat need not take
+place in the same cycle. The block joins the streams behind the buffers
 and takes a row beat once the heads of all three hold one (for ``fab_res``, a
 beat with ``fab_res_gamma`` = 0). At most one row beat is taken every two
 cycles. The depth of the buffers is not part of the interface, so a source
@@ -303,7 +303,7 @@ for row n is stored in entry n[4:0] of the reply table, in the word of rank r.
    * - entry holds row n, bit of rank r clear
      - stored
    * - entry holds row n, bit of rank r set (duplicate)
-     - dropped, STATUS.STAT_ERRORS incremented
+     - dropped, STATUS.STAT_ERRORS incremented; the first word is kept
    * - entry holds another row
      - dropped, STATUS.STAT_ERRORS incremented
    * - source rank equal to RANK
@@ -433,7 +433,8 @@ Registers
 ---------
 
 The register slave is AXI4-Lite on ``axi_clk`` with 32-bit data and a 12-bit
-byte address. It holds one write and one read in progress. AW and W may
+byte address. Address bits [1:0] are ignored, and 0x010 to 0xFFF are
+unmapped. It holds one write and one read in progress. AW and W may
 arrive in either order or together; the write takes effect, and B is given,
 once both are held. Write strobes select the bytes written. A read and a
 write that take effect in the same cycle on one register return the value from
@@ -482,7 +483,7 @@ before the write.
      - RANK written since the core reset
    * - [15:8]
      - CREDITS
-     - egress beat credits held
+     - egress beat credits not yet given to a beat
    * - [23:16]
      - STAT_ERRORS
      - dropped peer statistics, saturating at 255
