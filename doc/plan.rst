@@ -55,7 +55,11 @@ row-buffer slots leave room for a slow peer.
 5. Egress. The top gathers four quarters into a 256-bit beat, writes it to the
    egress buffer and sends each row with its header as beat credits allow. A
    beat that finds the buffer empty and a credit available goes straight to
-   the output register.
+   the output register. When a read and a write meet on one SRAM pair, the
+   read goes first and the new beat waits one cycle in the gather register.
+   Beats arrive at most one every two cycles, so the write always finds a
+   free cycle. With the write first, reads would lock at one every two cycles
+   and a backlog could not drain while rows keep arriving.
 
 The top gives work to a slice only when it has room for the result, so no
 slice output can be stalled and the slice has no ``wb_ready`` or ``nm_ready``.
@@ -641,32 +645,34 @@ timed in ``shift`` and ``test_mode`` is held by case analysis in each mode.
 Sizing of LANES
 ---------------
 
-``LANES`` is set in ``arn_pkg`` and never overridden at an instance. Two lanes
-are planned, and the choice between one and two is confirmed at the first
-synthesis. Three lanes do not divide a four-element quarter and are not
-planned.
+``LANES`` is set in ``arn_pkg`` and never overridden at an instance. Three
+lanes do not divide a four-element quarter, so the RTL accepts one or two and
+stops elaboration otherwise. Both settings were synthesized by the flow's own
+script (``flow/synth.tcl``, LVT and RVT cells at the slow corner) with the
+arithmetic units of the first placed run.
 
-.. list-table:: Sizing by LANES
+.. list-table:: Slice size by LANES
    :header-rows: 1
 
    * - LANES
      - elements a cycle
      - cycles per row
      - slice cells
-     - top cells
-     - slice placed area (um2)
+     - slice cell area (um2)
    * - 1
      - 4
      - 256
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+     - 26,238
+     - 3,447
    * - 2
      - 8
      - 128
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+     - 45,689
+     - 5,911
 
-One lane halves the throughput to a row every 256 cycles, against the
-specification's 128, so it is kept only if two lanes do not fit the slice.
+One lane comes nearest the specification's estimate of 26,000 cells a slice,
+but it halves the throughput to a row every 256 cycles, against the
+specification's bound of 128. ``LANES`` is therefore 2. The cell count is
+higher than estimated because about 85% of the slice is floating-point
+arithmetic, which maps to many small ASAP7 cells, while its area is within
+12% of the 5,300 um2 that the floorplan estimate assumed.
