@@ -318,10 +318,14 @@ its entry free or holding its own row. The window test starts with the first
 row beat after a core reset, which sets o. Before it only the tag test acts,
 so that peer words sent after RANK is written but before the first row beat
 are kept. A late copy of a word whose row is already normalized falls outside
-the window and is dropped.
+the window and is dropped. When no row is open, o is the next row to be
+normalized. o advances two cycles after the transfer of the word that
+completes row o. A dropped word adds one to STATUS.STAT_ERRORS, whatever the
+number of reasons.
 
-The oldest row whose own statistic is known is normalized once its entry holds
-the words of all seven peers. One adder forms own + replies + 8,192 x EPSILON
+The oldest row whose own statistic has been formed is normalized once its
+entry holds the words of all seven peers, whether or not that statistic has
+left on ``st_out``. One adder forms own + replies + 8,192 x EPSILON
 with a single rounding, so the result does not depend on arrival order and is
 the same on every rank. The entry is then freed. Rows are normalized in
 ingress order.
@@ -477,7 +481,8 @@ before the write.
      - description
    * - [4:0]
      - SLOTS
-     - row-buffer slots in use, 0 to 16
+     - row-buffer slots in use, 0 to 16, counted from a row's first accepted
+       beat
    * - [5]
      - CONFIGURED
      - RANK written since the core reset

@@ -7,7 +7,7 @@ module leoben_arn_tb;
   localparam int BEATS = BEATS_PER_ROW;
   localparam int MAX_SET_ROWS = 48;
   localparam int MAX_LOADS = 8;
-  localparam int MAX_ROWS = 48;
+  localparam int MAX_ROWS = 72;
   localparam int MAX_ITEMS = (MAX_ROWS + MAX_LOADS) * BEATS;
   localparam int MAX_REPLIES = 512;
   localparam int MAX_SEGMENTS = 8;
@@ -18,6 +18,8 @@ module leoben_arn_tb;
   localparam int AT_FIRST_BEAT = 2;
   localparam int AT_LAST_BEAT = 3;
   localparam int AT_EGRESS_DONE = 4;
+  localparam int AT_PHASE = 5;
+  localparam int AT_REPLIES_DONE = 6;
 
   localparam int CREDIT_OFF = 0;
   localparam int CREDIT_PLENTY = 1;
@@ -195,6 +197,8 @@ module leoben_arn_tb;
   int replies_sent = 0;
   int reply_due [MAX_REPLIES];
   bit reply_sent [MAX_REPLIES];
+  int stat_errors_sent = 0;
+  bit rows_held = 1'b0;
   int lnk_gap = 0;
   int part_gap = 0;
   int res_gap = 0;
@@ -222,6 +226,7 @@ module leoben_arn_tb;
   int stat_valid_cycle [MAX_ROWS];
   int stat_cycle [MAX_ROWS];
   int egress_done_cycle [MAX_ROWS];
+  int writeback_cycle [MAX_ROWS];
   int replies_in [MAX_ROWS];
   int first_reply_cycle [MAX_ROWS];
   int last_reply_cycle [MAX_ROWS];
@@ -448,6 +453,7 @@ module leoben_arn_tb;
       stat_valid_cycle[row] = -1;
       stat_cycle[row] = -1;
       egress_done_cycle[row] = -1;
+      writeback_cycle[row] = -1;
       replies_in[row] = 0;
       first_reply_cycle[row] = -1;
       last_reply_cycle[row] = -1;
@@ -478,6 +484,26 @@ module leoben_arn_tb;
     end
   endtask
 
+  function automatic bit replies_pending();
+    for (int reply = reply_first; reply < reply_first + reply_count; reply++) begin
+      if (!reply_sent[reply] && reply_due[reply] >= 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int count_anchored(input int kind);
+    int count;
+    count = 0;
+    for (int reply = reply_first; reply < reply_first + reply_count; reply++) begin
+      if (int'(test_replies[reply][83:80]) == kind) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int pick_reply();
     int best;
     best = -1;
@@ -505,6 +531,7 @@ module leoben_arn_tb;
     wb_stalled = 1'b0;
     st_stalled = 1'b0;
     drain_armed = 1'b0;
+    stat_errors_sent = 0;
     model_rank = '0;
     model_epsilon = '0;
   endtask
@@ -520,6 +547,7 @@ module leoben_arn_tb;
     end
     b_stalled = 1'b0;
     r_stalled = 1'b0;
+    stat_errors_sent = 0;
   endtask
 
   // drive, a little after each clk edge
@@ -575,13 +603,13 @@ module leoben_arn_tb;
 
     // sources
     if (segment_active && (rst_n || core_entering)) begin
-      if (!lnk_offer && lnk_next < row_count * BEATS && !chance(lnk_gap)) begin
+      if (!rows_held && !lnk_offer && lnk_next < row_count * BEATS && !chance(lnk_gap)) begin
         lnk_offer = 1'b1;
       end
-      if (!part_offer && part_next < row_count * BEATS && !chance(part_gap)) begin
+      if (!rows_held && !part_offer && part_next < row_count * BEATS && !chance(part_gap)) begin
         part_offer = 1'b1;
       end
-      if (!res_offer && res_next < item_count && !chance(res_gap)) begin
+      if (!rows_held && !res_offer && res_next < item_count && !chance(res_gap)) begin
         res_offer = 1'b1;
       end
       if (reply_offer < 0) begin
@@ -840,10 +868,19 @@ module leoben_arn_tb;
     int target;
     if (st_in_valid && st_in_ready) begin
       record = test_replies[reply_offer];
+      // a word marked exact must leave in the cycle after it falls due
+      if (record[86]) begin
+        check(cycle == reply_due[reply_offer] + 1,
+              $sformatf("peer word for row 0x%04h taken %0d cycles late", record[47:32],
+                        cycle - reply_due[reply_offer] - 1));
+      end
       reply_sent[reply_offer] = 1'b1;
       replies_sent++;
       reply_offer = -1;
       progress_cycle = cycle;
+      if (record[85]) begin
+        stat_errors_sent++;
+      end
       if (record[84]) begin
         target = int'(record[103:88]);
         replies_in[target]++;
@@ -853,6 +890,7 @@ module leoben_arn_tb;
         if (replies_in[target] == 7) begin
           last_reply_cycle[target] = cycle;
           credits_at_reply[target] = credits;
+          fire_anchor(AT_REPLIES_DONE, target, cycle);
         end
       end
     end
@@ -876,6 +914,14 @@ module leoben_arn_tb;
         check(wb_next < beats_accepted,
               $sformatf("fab_wb beat %0d of row 0x%04h before all three of its ingress beats", beat,
                         row_number(row)));
+        if (beat == 0) begin
+          writeback_cycle[row] = cycle;
+        end
+        if (beat == 0 && row - SLOTS >= row_first) begin
+          check(stat_cycle[row - SLOTS] >= 0,
+                $sformatf("row 0x%04h taken before the statistic word of row 0x%04h was sent", row_number(row),
+                          row_number(row - SLOTS)));
+        end
         expected = set_writeback[set_row(row) * BEATS + beat];
         if (fab_wb_data != expected) begin
           mismatch("fab_wb_data", row, beat, expected, fab_wb_data, 256);
@@ -1344,6 +1390,12 @@ module leoben_arn_tb;
     write_register(REG_RANK, {29'd0, test_segments[index][98:96]});
   endtask
 
+  task automatic wait_replies();
+    while (replies_pending()) begin
+      @(posedge clk);
+    end
+  endtask
+
   task automatic wait_core_reset_done();
     while (rst_n) begin
       @(posedge clk);
@@ -1498,6 +1550,50 @@ module leoben_arn_tb;
     check(last - first == 3, "the four held rows were not completed in consecutive cycles");
   endtask
 
+  task automatic run_reply_errors();
+    int stat_errors;
+    int ingress_errors;
+    start_up();
+    configure(0);
+    lnk_gap = 20;
+    part_gap = 20;
+    res_gap = 20;
+    run_segment(0);
+    quiet_check(segment_stat_errors, segment_ingress_errors);
+    report_latencies(row_first, row_first + row_count - 1, 0);
+    stat_errors = segment_stat_errors;
+    ingress_errors = segment_ingress_errors;
+
+    // one peer holds back the oldest row, the six others send every word up to 31 rows ahead
+    begin_segment(1);
+    while (wb_next < SLOTS * BEATS || replies_pending()) begin
+      @(posedge clk);
+    end
+    wait_cycles(64);
+    check(wb_next == SLOTS * BEATS,
+          $sformatf("row 0x%04h taken while the oldest row 0x%04h held its slot", row_number(row_first + SLOTS),
+                    row_number(row_first)));
+    check(stat_errors_sent == stat_errors, "lead phase: an error word was sent before its time");
+    expect_register(REG_STATUS, status_word(SLOTS, 1, 0, stat_errors, ingress_errors), 32'hffff_00ff);
+
+    // a word 32 rows ahead of the oldest row is dropped
+    fire_anchor(AT_PHASE, 1, cycle);
+    wait_replies();
+    wait_cycles(16);
+    check(stat_errors_sent == stat_errors + 1, "lead phase: the word 32 rows ahead was not sent alone");
+    expect_register(REG_STATUS, status_word(SLOTS, 1, 0, stat_errors_sent, ingress_errors), 32'hffff_00ff);
+
+    // the held word completes the oldest row, and the word for the row 32 later follows two
+    // cycles after it; a copy of a word of the next row follows once that row has left
+    fire_anchor(AT_PHASE, 2, cycle);
+    wait_segment();
+    $display("lead phase: oldest row 0x%04h completed at cycle %0d, row 0x%04h word followed at the window edge",
+             row_number(row_first), last_reply_cycle[row_first], row_number(row_first + 32));
+    check(stat_errors_sent == stat_errors + segment_stat_errors, "lead phase: error words sent differ from the case");
+    quiet_check(stat_errors + segment_stat_errors, ingress_errors + segment_ingress_errors);
+    report_latencies(row_first, row_first + row_count - 1, 0, 0);
+  endtask
+
   task automatic run_credit_gaps();
     int gap_start;
     credit_mode = CREDIT_OFF;
@@ -1545,6 +1641,28 @@ module leoben_arn_tb;
     check_drain("after the second credit gap");
     quiet_check(0, 0);
     report_latencies(row_first, row_first + row_count - 1, 0, 0);
+
+    // st_out held while sixteen rows are normalized and leave, so that every slot is free
+    // and only the unsent word of the slot's previous row holds the seventeenth row
+    wb_ready_percent = 100;
+    st_ready_percent = 0;
+    begin_segment(1);
+    while (egress_done_cycle[row_first + SLOTS - 1] < 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    check(st_next == 0 && egress_done_cycle[row_first] >= 0,
+          "held st_out: the first row did not leave while its statistic word waited");
+    check(wb_next == SLOTS * BEATS,
+          $sformatf("held st_out: %0d beats of rows 0x%04h on taken while the statistic word of row 0x%04h waited",
+                    wb_next - SLOTS * BEATS, row_number(row_first + SLOTS), row_number(row_first)));
+    expect_register(REG_STATUS, status_word(0, 1, 0, 0, 0), 32'hffff_00ff);
+    st_ready_percent = 40;
+    wait_segment();
+    $display("held st_out: row 0x%04h written back %0d cycles after the statistic word of row 0x%04h",
+             row_number(row_first + SLOTS), writeback_cycle[row_first + SLOTS] - stat_cycle[row_first],
+             row_number(row_first));
+    quiet_check(0, 0);
   endtask
 
   task automatic run_layer_change();
@@ -1716,10 +1834,25 @@ module leoben_arn_tb;
     report_latencies(row_first, row_first + row_count - 1, 0);
   endtask
 
+  // peer words offered after RANK is written and before the first row beat
+  task automatic early_words(input int index);
+    rows_held = 1'b1;
+    begin_segment(index);
+    wait_replies();
+    wait_cycles(32);
+    check(replies_sent == count_anchored(AT_START) && lnk_next == 0 && part_next == 0 && res_next == 0,
+          $sformatf("segment %0d: %0d early peer words taken, %0d expected, before any row beat", index,
+                    replies_sent, count_anchored(AT_START)));
+    expect_register(REG_STATUS, status_word(0, 1, 0, 0, 0), 32'hffff_00ff);
+    rows_held = 1'b0;
+  endtask
+
   task automatic run_early_peer();
     start_up();
     configure(0);
-    run_segment(0);
+    early_words(0);
+    wait_segment();
+    quiet_check(0, 0);
 
     core_reset_request = 1'b1;
     wait_core_reset_done();
@@ -1731,6 +1864,15 @@ module leoben_arn_tb;
     write_register(REG_RANK, {29'd0, test_segments[1][98:96]});
     wait_segment();
     quiet_check(segment_stat_errors, 0);
+
+    // early words again after a core reset that follows traffic
+    core_reset_request = 1'b1;
+    wait_core_reset_done();
+    wait_cycles(4);
+    configure(2);
+    early_words(2);
+    wait_segment();
+    quiet_check(0, 0);
   endtask
 
   task automatic run_rank_write_in_reset();
@@ -1849,7 +1991,7 @@ module leoben_arn_tb;
       "workload": run_workload();
       "r1_back_to_back_replies": run_back_to_back();
       "r2_reply_order": run_plain(0);
-      "reply_errors": run_plain(20);
+      "reply_errors": run_reply_errors();
       "r11_credit_gaps": run_credit_gaps();
       "r10_layer_change": run_layer_change();
       "fp_special_values": run_special_values();

@@ -21,10 +21,13 @@ AT_STATISTIC = 1
 AT_FIRST_BEAT = 2
 AT_LAST_BEAT = 3
 AT_EGRESS_DONE = 4
+AT_PHASE = 5
+AT_REPLIES_DONE = 6
 
 # reply flags
 LEGIT = 1
 ERROR = 2
+EXACT = 4
 
 EPSILON_1E5 = 0x3727C5AC
 
@@ -478,7 +481,7 @@ class Test:
             gamma = [item for item in items if item >> 31]
             assert len(gamma) % BEATS == 0, self.name
             for reply in self.replies[segment["reply_first"]:segment["reply_first"] + segment["reply_count"]]:
-                if reply["anchor"] != AT_START:
+                if reply["anchor"] not in (AT_START, AT_PHASE):
                     assert first <= reply["anchor_row"] < first + count, self.name
             legit = {}
             for reply in self.replies[segment["reply_first"]:segment["reply_first"] + segment["reply_count"]]:
@@ -627,6 +630,33 @@ def reply_errors(data):
     test.header_error(8, 10, (header & ~(0x3F << 16)) | (11 << 16))
     header = test.headers[9 * BEATS]
     test.header_error(9, 0, (header & ~0xFFFF) | ((test.number(9) + 5) & 0xFFFF))
+
+    # the row count goes on, with the oldest row held open by one peer
+    test.segment(rank, data.model.epsilon)
+    number = test.number(rows[-1]) + 1
+    rows = [test.row(6 + n, number + n) for n in range(34)]
+    held, edge, late = 3, 5, 1
+
+    # the six other peers send every word up to 31 rows ahead, back to back
+    early = [(n, slot) for n in range(32) for slot in range(PEERS) if slot != held]
+    rng.shuffle(early)
+    for position, (n, slot) in enumerate(early):
+        test.reply(test.legit_word(rows[n], slot), AT_FIRST_BEAT, rows[0], 10 + position, LEGIT, rows[n])
+
+    # a word 32 rows ahead of the oldest row
+    stats = data.rows[test.rows[rows[32]][0]]["peer_stats"]
+    test.bad_reply(test.word(test.other_value(stats[edge]), test.number(rows[32]), peers[edge]), AT_PHASE, 1, 0)
+
+    # the held word completes the oldest row, and the word for the row 32 later follows two cycles after it
+    test.reply(test.legit_word(rows[0], held), AT_PHASE, 2, 0, LEGIT, rows[0])
+    test.reply(test.legit_word(rows[32], edge), AT_REPLIES_DONE, rows[0], 1, LEGIT | EXACT, rows[32])
+    for n in range(1, 32):
+        test.reply(test.legit_word(rows[n], held), AT_REPLIES_DONE, rows[0], 1 + 3 * n, LEGIT, rows[n])
+    add_replies(test, rows[32], spread(rng, 0, 60), shuffled(rng), skip=(edge,))
+    add_replies(test, rows[33], spread(rng, 0, 60), shuffled(rng))
+
+    # a copy of a word of row 1 after that row has left, while its entry is free
+    test.bad_reply(test.legit_word(rows[1], late), AT_EGRESS_DONE, rows[1], 20)
     return test
 
 
@@ -641,6 +671,12 @@ def credit_gaps(data):
             add_replies(test, index, at(AT_EGRESS_DONE, 16, 400), shuffled(rng))
         else:
             add_replies(test, index, spread(rng, 0, 30), shuffled(rng))
+
+    # st_out held for more than sixteen rows, every peer answering at the row's last beat
+    test.segment(1, data.model.epsilon)
+    for n in range(20):
+        index = test.row(20 + n, 0x3000 + 22 + n)
+        add_replies(test, index, [at(AT_LAST_BEAT, None, rng.randint(0, 40)) for _ in range(PEERS)], shuffled(rng))
     return test
 
 
@@ -730,11 +766,14 @@ def axi_reset(data):
 def early_peer(data):
     test = Test("early_peer", data, 110)
     rng = test.rng
+
+    # offered after RANK is written and before the first row beat
     test.segment(1, data.model.epsilon)
     test.gamma(0)
-    for n in range(2):
-        index = test.row(30 + n, 0x0010 + n)
-        add_replies(test, index, spread(rng, 0, 40), shuffled(rng))
+    rows = [test.row(30 + n, 0x9C10 + n) for n in range(2)]
+    add_replies(test, rows[0], at(AT_START, 0, 0), shuffled(rng))
+    add_replies(test, rows[1], [at(AT_START, 0, 0)] * 3 + spread(rng, 0, 40)[:4], shuffled(rng))
+
     rank = 5
     test.segment(rank, data.model.epsilon)
     test.gamma(0)
@@ -744,6 +783,14 @@ def early_peer(data):
     test.bad_reply(test.word(stats[0], test.number(rows[0]), rank), AT_START, 0, 0)
     add_replies(test, rows[0], [at(AT_START, 0, 0)] + spread(rng, 0, 40)[:6])
     add_replies(test, rows[1], [at(AT_START, 0, 1)] + spread(rng, 0, 40)[:6])
+    add_replies(test, rows[2], spread(rng, 0, 40), shuffled(rng))
+
+    # after RANK is written again following a core reset in mid-run, before the first row beat
+    test.segment(3, data.model.epsilon)
+    test.gamma(0)
+    rows = [test.row(35 + n, 0xC3A0 + n) for n in range(3)]
+    add_replies(test, rows[0], at(AT_START, 0, 0), shuffled(rng))
+    add_replies(test, rows[1], [at(AT_START, 0, 0)] * 2 + spread(rng, 0, 40)[:5], shuffled(rng))
     add_replies(test, rows[2], spread(rng, 0, 40), shuffled(rng))
     return test
 
@@ -800,7 +847,7 @@ TESTS = [
 ]
 
 # array sizes of the testbench
-LIMITS = {"set_rows": 48, "loads": 8, "rows": 48, "items": (48 + 8) * BEATS, "replies": 512, "segments": 8}
+LIMITS = {"set_rows": 48, "loads": 8, "rows": 72, "items": (72 + 8) * BEATS, "replies": 512, "segments": 8}
 
 
 def main():
