@@ -8,11 +8,11 @@ gds = "build/arn_slice/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/arn_slice_func.sdc"]
+sdc = ["constraints/arn_slice.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/arn_slice_shift.sdc"]
+sdc = ["constraints/arn_slice.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -27,3 +27,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# partition budget: every slice port is registered in the slice and at the spine
+[[timing.port]]
+name = "*"
+input_ns = [-0.01, 0.3]
+output_ns = [-0.04, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

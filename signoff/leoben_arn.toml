@@ -9,11 +9,11 @@ gds = "build/leoben_arn/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/leoben_arn_func.sdc"]
+sdc = ["constraints/leoben_arn.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/leoben_arn_shift.sdc"]
+sdc = ["constraints/leoben_arn.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -27,10 +27,18 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "arn_slice"
 lef = "build/arn_slice/views/arn_slice.lef"
 gds = "build/arn_slice/6_final.gds"
-lib = { slow = "build/arn_slice/views/arn_slice_slow.lib", fast = "build/arn_slice/views/arn_slice_fast.lib" }
+lib = { slow = "build/arn_slice/views/arn_slice_slow.lib", typical = "build/arn_slice/views/arn_slice_typical.lib", fast = "build/arn_slice/views/arn_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# reset and scan ports, which the locked budgets do not name
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

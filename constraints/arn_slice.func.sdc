@@ -1,0 +1,82 @@
+# every port is registered in the slice and in the spine of the top, so one budget serves all four positions
+# top trunk from the clock pin to the slice clock pin
+set trunk_latency 250
+# spine register to slice pin, late
+set input_max 300
+# spine register to slice pin, early
+set input_min -10
+# slice pin to spine register, late
+set output_max 300
+# slice pin to spine register, early
+set output_min -40
+
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_latency -source $trunk_latency [get_clocks clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memories have only a typical view, so they carry a wider derate
+set memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# test held off in the functional mode
+set_case_analysis 0 [get_ports test_mode]
+# scan shift disabled in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# port electrical
+set_load 10 [all_outputs]
+# the timing model is written without a driver, because write_timing_model adds its delay to every arc
+if {![info exists ::slice_timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# reset
+set_input_delay {*}$core -max $input_max [get_ports rst_n]
+set_input_delay {*}$core -min $input_min [get_ports rst_n]
+
+# ingress
+set ingress [get_ports {in_valid in_peer* in_part* in_res* in_slot* in_last}]
+set_input_delay {*}$core -max $input_max $ingress
+set_input_delay {*}$core -min $input_min $ingress
+set_output_delay {*}$core -max $output_max [get_ports in_ready]
+set_output_delay {*}$core -min $output_min [get_ports in_ready]
+
+# gamma write
+set gamma [get_ports gw_*]
+set_input_delay {*}$core -max $input_max $gamma
+set_input_delay {*}$core -min $input_min $gamma
+
+# residual write-back
+set_output_delay {*}$core -max $output_max [get_ports wb_*]
+set_output_delay {*}$core -min $output_min [get_ports wb_*]
+
+# statistic
+set_output_delay {*}$core -max $output_max [get_ports sq_*]
+set_output_delay {*}$core -min $output_min [get_ports sq_*]
+
+# rescale command
+set command [get_ports sc_*]
+set_input_delay {*}$core -max $input_max $command
+set_input_delay {*}$core -min $input_min $command
+
+# normalized output
+set_output_delay {*}$core -max $output_max [get_ports nm_*]
+set_output_delay {*}$core -min $output_min [get_ports nm_*]
+
+# scan chains, static here but routed like the other ports
+set_input_delay {*}$core -max $input_max [get_ports scan_in*]
+set_input_delay {*}$core -min $input_min [get_ports scan_in*]
+set_output_delay {*}$core -max $output_max [get_ports scan_out*]
+set_output_delay {*}$core -min $output_min [get_ports scan_out*]

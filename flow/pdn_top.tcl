@@ -1,0 +1,68 @@
+source [file dirname [info script]]/open.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# M1 rails and M5 straps in the top's own rows; M6 and M7 run over the whole die, slices included;
+# M8 and M9 carry power only, from the bumps
+define_pdn_grid -name core -voltage_domains Core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.9
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 14.4 -pitch 32.0 -offset 8.0
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# cut pitches above M6 that the rule deck accepts
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# slices: their M5 straps are the supply pins, met by the M6 straps
+define_pdn_grid -name slices -voltage_domains Core -macro -cells arn_slice -halo {2 2 2 2}
+add_pdn_connect -grid slices -layers {M5 M6}
+
+# egress memories: their M4 supply bars meet the M5 straps
+define_pdn_grid -name memories -voltage_domains Core -macro -cells fakeram_256x128 -halo {2 2 2 2}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# the top is fed at its bumps, which the drop analysis takes as sources, so it has no supply pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+
+# bumps on the M9 straps, VDD and VSS in a checkerboard so that each rail's bumps stand 32 um apart;
+# each 16 um pad is given to the drop analysis as five points along its strap
+set bump_pitch 32.0
+set sources [open $out/power_sources.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} phase {16.0 32.0} {
+  set points {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      set bottom [expr {double([$wire yMin]) / $dbu}]
+      set top [expr {double([$wire yMax]) / $dbu}]
+      for {set y $phase} {$y + 8.0 <= $top} {set y [expr {$y + $bump_pitch}]} {
+        if {$y - 8.0 < $bottom} continue
+        foreach step {-6.0 -3.0 0.0 3.0 6.0} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+        }
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts "$net: [expr {[llength $points] / 5}] bumps"
+}
+close $sources
+
+write_db $out/3_pdn.odb

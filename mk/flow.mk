@@ -1,0 +1,153 @@
+# physical flow of the slice and the top: synthesis, floorplan, scan, power grid, placement, views
+
+FLOW_BUILD ?= build
+FLOW_LIB_DIR := build/flow/liberty
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_STAMP := python3 flow/stamp.py
+FLOW_OPENROAD := openroad -no_init -threads 4 -exit
+FLOW_RTL ?= rtl/arn_pkg.sv $(filter-out rtl/arn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON := flow/open.tcl
+
+# levels
+arn_slice_FLOORPLAN := flow/floorplan_slice.tcl
+arn_slice_PDN := flow/pdn_slice.tcl
+arn_slice_BLACKBOX :=
+arn_slice_KEEP_COST := 2000
+arn_slice_TOP_LAYER := M5
+arn_slice_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+arn_slice_MACRO_LIBS_SLOW := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+arn_slice_MACRO_LIBS_FAST := $(arn_slice_MACRO_LIBS_SLOW)
+arn_slice_MACRO_LIBS_TYPICAL := $(arn_slice_MACRO_LIBS_SLOW)
+arn_slice_VIEWS := $(FLOW_BUILD)/arn_slice/views/arn_slice.lef $(FLOW_BUILD)/arn_slice/views/arn_slice_slow.lib \
+  $(FLOW_BUILD)/arn_slice/views/arn_slice_typical.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_fast.lib
+
+leoben_arn_FLOORPLAN := flow/floorplan_top.tcl
+leoben_arn_PDN := flow/pdn_top.tcl
+leoben_arn_BLACKBOX := arn_slice
+leoben_arn_KEEP_COST := 2000
+leoben_arn_TOP_LAYER := M7
+leoben_arn_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_BUILD)/arn_slice/views/arn_slice.lef
+leoben_arn_MACRO_LIBS_SLOW := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_slow.lib
+leoben_arn_MACRO_LIBS_FAST := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_fast.lib
+leoben_arn_MACRO_LIBS_TYPICAL := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_typical.lib
+
+# memories as black boxes in synthesis; the top reads both, since the RTL of the slice names both
+FLOW_SYNTH_LIBS := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: FORCE flow-libs
+FORCE:
+
+# slow, typical and fast cell libraries, unpacked once for Yosys and ABC
+flow-libs: $(FLOW_LIB_DIR)/libs.done
+$(FLOW_LIB_DIR)/libs.done:
+	mkdir -p $(FLOW_LIB_DIR)
+	for file in $(wildcard $(foreach family,AO_ INVBUF_ OA_ SIMPLE_ SEQ_,$(foreach vt,L R SL,$(foreach corner,SS TT FF,\
+	    $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)$(vt)VT_$(corner)_nldm_2*)))); do \
+	  case $$file in *250407*) ;; *.gz) zcat $$file > $(FLOW_LIB_DIR)/$$(basename $$file .gz) ;; *) cp $$file $(FLOW_LIB_DIR)/ ;; esac; \
+	done
+	touch $@
+
+# one level: $(1) module, $(2) short name for the targets
+define flow_level
+$(1)_DIR := $(FLOW_BUILD)/$(1)
+$(1)_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=$(1) FLOW_OUT=$$($(1)_DIR) FLOW_LIB_DIR=$(FLOW_LIB_DIR) \
+  FLOW_MACRO_LEFS="$$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" \
+  FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" FLOW_MACRO_LIBS_TYPICAL="$$($(1)_MACRO_LIBS_TYPICAL)" \
+  FLOW_TOP_LAYER=$$($(1)_TOP_LAYER)
+$(1)_SDC := constraints/$(1).func.sdc
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place
+$(2)-synth: $$($(1)_DIR)/1_synth.odb
+$(2)-floorplan: $$($(1)_DIR)/2_scan.odb
+$(2)-pdn: $$($(1)_DIR)/3_pdn.odb
+$(2)-global: $$($(1)_DIR)/4_1_global.odb
+$(2)-place: $$($(1)_DIR)/4_place.odb
+
+$$($(1)_DIR)/synth.hash: $(FLOW_LIB_DIR)/libs.done FORCE
+	$(FLOW_STAMP) $$@ flow/synth.tcl flow/abc_speed.script $(FLOW_RTL) $(FLOW_SYNTH_LIBS) \
+	  -- $(FLOW_RTL) $$($(1)_BLACKBOX) $$($(1)_KEEP_COST)
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.hash
+	mkdir -p $$($(1)_DIR)/logs
+	$$($(1)_ENV) FLOW_RTL="$(FLOW_RTL)" FLOW_BLACKBOX="$$($(1)_BLACKBOX)" FLOW_KEEP_COST=$$($(1)_KEEP_COST) \
+	  FLOW_MACRO_LIBS="$(FLOW_SYNTH_LIBS)" \
+	  FLOW_PERIOD_PS=1000 yosys -q -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl
+	python3 flow/vt_mix.py $$@ | tee $$($(1)_DIR)/vt_mix.txt
+
+$$($(1)_DIR)/1_link.hash: $$($(1)_DIR)/1_synth.v $$($(1)_MACRO_LEFS) FORCE
+	$(FLOW_STAMP) $$@ flow/link.tcl $(FLOW_COMMON) $$($(1)_DIR)/1_synth.v $$($(1)_MACRO_LEFS)
+$$($(1)_DIR)/1_synth.odb: $$($(1)_DIR)/1_link.hash
+	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_NETLIST=$$($(1)_DIR)/1_synth.v \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/1_link.log flow/link.tcl
+
+$$($(1)_DIR)/2_floorplan.hash: $$($(1)_DIR)/1_synth.odb FORCE
+	$(FLOW_STAMP) $$@ $$($(1)_FLOORPLAN) flow/query.tcl $(FLOW_COMMON) $$<
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.hash
+	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/1_synth.odb \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/2_floorplan.log $$($(1)_FLOORPLAN)
+
+$$($(1)_DIR)/2_scan.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
+	$(FLOW_STAMP) $$@ flow/scan_swap.tcl $(FLOW_COMMON) $$<
+$$($(1)_DIR)/2_scan.odb: $$($(1)_DIR)/2_scan.hash
+	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/2_floorplan.odb \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/2_scan.log flow/scan_swap.tcl
+
+$$($(1)_DIR)/3_pdn.hash: $$($(1)_DIR)/2_scan.odb FORCE
+	$(FLOW_STAMP) $$@ $$($(1)_PDN) $(FLOW_COMMON) $$<
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.hash
+	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/2_scan.odb \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/3_pdn.log $$($(1)_PDN)
+
+$$($(1)_DIR)/4_1_global.hash: $$($(1)_DIR)/3_pdn.odb $$($(1)_MACRO_LIBS_SLOW) FORCE
+	$(FLOW_STAMP) $$@ flow/global_place.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW)
+$$($(1)_DIR)/4_1_global.odb: $$($(1)_DIR)/4_1_global.hash
+	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/3_pdn.odb FLOW_SDC=$$($(1)_SDC) \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/4_1_global.log flow/global_place.tcl
+
+$$($(1)_DIR)/4_place.hash: $$($(1)_DIR)/4_1_global.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
+	$(FLOW_STAMP) $$@ flow/place.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST)
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.hash
+	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/4_1_global.odb FLOW_SDC=$$($(1)_SDC) \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/4_place.log flow/place.tcl
+	python3 flow/vt_mix.py $$($(1)_DIR)/4_place.v | tee $$($(1)_DIR)/4_place_vt.txt
+	python3 flow/layout_png.py --def $$($(1)_DIR)/4_place.def --out $$($(1)_DIR)/4_place.png \
+	  --lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $$($(1)_MACRO_LEFS)
+endef
+
+$(eval $(call flow_level,arn_slice,slice))
+$(eval $(call flow_level,leoben_arn,top))
+
+.PHONY: synth place
+synth: slice-synth top-synth
+place: slice-place top-place
+
+# abstract and timing models of the placed slice for the top
+.PHONY: slice-views
+slice-views: $(arn_slice_VIEWS)
+$(arn_slice_DIR)/views.hash: $(arn_slice_DIR)/4_place.odb FORCE
+	$(FLOW_STAMP) $@ flow/views.tcl $(FLOW_COMMON) $< $(arn_slice_SDC) $(arn_slice_MACRO_LIBS_SLOW)
+$(arn_slice_VIEWS) &: $(arn_slice_DIR)/views.hash
+	mkdir -p $(arn_slice_DIR)/views
+	for corner in slow typical fast; do \
+	  $(arn_slice_ENV) FLOW_VIEWS=$(arn_slice_DIR)/views FLOW_CORNERS=$$corner FLOW_INPUT_DB=$(arn_slice_DIR)/4_place.odb FLOW_SDC=$(arn_slice_SDC) \
+	    $(FLOW_OPENROAD) -log $(arn_slice_DIR)/logs/5_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+# checks that CI runs on the slice: constraints, macros and supplies after global placement, and the
+# placed design against the floorplan and scan targets; both run, and either fails the target
+.PHONY: ci-place check-floorplan-slice check-floorplan-top
+ci-place: $(arn_slice_DIR)/4_1_global.odb $(arn_slice_DIR)/4_place.odb
+	status=0; \
+	$(arn_slice_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$(arn_slice_DIR)/4_1_global.odb FLOW_CHECK_SDC=$(arn_slice_SDC) \
+	  $(FLOW_OPENROAD) -log $(arn_slice_DIR)/logs/ci_check.log flow/ci_check.tcl || status=1; \
+	python3 scripts/check_floorplan.py --level arn_slice --def $(arn_slice_DIR)/4_place.def \
+	  --lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(arn_slice_MACRO_LEFS) --top-layer $(arn_slice_TOP_LAYER) \
+	  || status=1; \
+	exit $$status
+
+check-floorplan-slice: $(arn_slice_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --level arn_slice --def $(arn_slice_DIR)/4_place.def \
+	  --lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(arn_slice_MACRO_LEFS) --top-layer $(arn_slice_TOP_LAYER)
+
+check-floorplan-top: $(leoben_arn_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --level leoben_arn --def $(leoben_arn_DIR)/4_place.def \
+	  --lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(leoben_arn_MACRO_LEFS) --top-layer $(leoben_arn_TOP_LAYER)
