@@ -67,7 +67,10 @@ compared against the new RANK, once RANK is written.
 An AXI transaction any of whose handshakes takes place at an edge that
 samples ``rst_n`` low, or that would take effect while the core domain is in
 reset, is answered with SLVERR, read data 0, and has no effect. The response
-itself is always given unless ``axi_aresetn`` is also low.
+itself is always given unless ``axi_aresetn`` is also low. A transaction
+whose handshakes and execution all fall outside the core reset completes
+normally with OKAY, also when its AW came before the reset and its W after
+it.
 
 A core reset is applied to the whole scale-up group at once: to all eight
 ranks, to both sides of the link layer and to the local memory fabric. All of
@@ -86,7 +89,8 @@ AXI reset alone
 While ``axi_aresetn`` is low, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low and the AXI
 handshake state is cleared. A transfer at the first edge that samples
-``axi_aresetn`` low has no effect and gets no response. The error counts in
+``axi_aresetn`` low, and any transaction still held then, has no effect and
+gets no response. The error counts in
 STATUS are cleared. RANK,
 EPSILON, LAYER, the gamma bank bit and the datapath keep their state and
 traffic goes on. An access offered in the first ``axi_clk`` cycle after
@@ -319,8 +323,10 @@ row beat after a core reset, which sets o. Before it only the tag test acts,
 so that peer words sent after RANK is written but before the first row beat
 are kept. A late copy of a word whose row is already normalized falls outside
 the window and is dropped. When no row is open, o is the next row to be
-normalized. o advances two cycles after the transfer of the word that
-completes row o. A dropped word adds one to STATUS.STAT_ERRORS, whatever the
+normalized. o advances at the earliest two cycles after the transfer of the
+word that completes row o, and later while the row waits for the adder, the
+reciprocal square root, a free command slot in the slices or a free egress
+row. A dropped word adds one to STATUS.STAT_ERRORS, whatever the
 number of reasons.
 
 The oldest row whose own statistic has been formed is normalized once its

@@ -4,6 +4,7 @@ module arn_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             enable,
   input  logic             hold,
@@ -41,18 +42,24 @@ module arn_skid #(
     assign head_valid_next = ~head_load | skid_valid | in_fire;
     assign head_held_next = ~head_load ? head_held : (skid_valid ? skid_held : in_held);
 
-    // a beat that the owner holds at the head next cycle stops the port, so a fast source
-    // does not queue a second beat behind it
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid <= 1'b0;
         skid_valid <= 1'b0;
-        in_ready <= 1'b0;
       end else begin
         if (head_load) begin
           out_valid <= skid_valid | in_fire;
         end
         skid_valid <= skid_valid_next;
+      end
+    end
+
+    // a beat that the owner holds at the head next cycle stops the port, so a fast source
+    // does not queue a second beat behind it
+    always_ff @(posedge clk) begin
+      if (!rst_n || !port_rst_n) begin
+        in_ready <= 1'b0;
+      end else begin
         in_ready <= enable & ~skid_valid_next & ~(head_valid_next & head_held_next & hold);
       end
     end
@@ -86,9 +93,15 @@ module arn_skid #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid <= 1'b0;
-        in_ready <= 1'b0;
       end else begin
         out_valid <= head_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !port_rst_n) begin
+        in_ready <= 1'b0;
+      end else begin
         in_ready <= enable & ~head_valid_next;
       end
     end

@@ -5,6 +5,7 @@ module arn_top_egress
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                scan_en,
   input  logic                test_mode,
 
@@ -268,13 +269,19 @@ module arn_top_egress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       lnk_out_valid <= 1'b0;
+    end else begin
+      lnk_out_valid <= out_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       out_beat <= '0;
       out_row <= '0;
       out_advanced <= 1'b0;
     end else begin
-      lnk_out_valid <= out_load;
       if (out_load) begin
         out_beat <= out_beat + 1'b1;
       end

@@ -3,6 +3,7 @@ module arn_top_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
   input  logic                 enable,
 
@@ -79,6 +80,7 @@ module arn_top_ingress
   arn_skid #(.WIDTH(256 + HEADER_BITS), .SKID(BEAT_INTERVAL == 1)) u_link_skid (
     .clk      (clk),
     .rst_n    (rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en  (scan_en),
     .enable   (enable),
     .hold     (row_wait),
@@ -94,6 +96,7 @@ module arn_top_ingress
   arn_skid #(.WIDTH(256), .SKID(BEAT_INTERVAL == 1)) u_part_skid (
     .clk      (clk),
     .rst_n    (rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en  (scan_en),
     .enable   (enable),
     .hold     (row_wait),
@@ -110,6 +113,7 @@ module arn_top_ingress
   arn_skid #(.WIDTH(257), .SKID(1'b1)) u_res_skid (
     .clk      (clk),
     .rst_n    (rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en  (scan_en),
     .enable   (enable),
     .hold     (row_wait),

@@ -3,8 +3,10 @@ module arn_top_regs
 (
   input  logic                 axi_clk,
   input  logic                 axi_rst_n,
+  input  logic                 axi_port_rst_n,
   input  logic                 clk,
   input  logic                 core_rst_n,
+  input  logic                 core_port_rst_n,
 
   input  logic                 axi_awvalid,
   output logic                 axi_awready,
@@ -39,7 +41,9 @@ module arn_top_regs
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  logic        core_run;
+  logic        core_live;
+  logic        write_fire;
+  logic        read_fire;
   logic        write_address_held;
   logic [11:2] write_address;
   logic        write_data_held;
@@ -48,12 +52,16 @@ module arn_top_regs
   logic        write_address_next;
   logic        write_data_next;
   logic        write_exec;
+  logic        write_tainted;
+  logic        write_apply;
   logic        write_rank;
   logic        write_epsilon;
   logic        read_address_held;
   logic [11:2] read_address;
   logic        read_address_next;
   logic        read_exec;
+  logic        read_tainted;
+  logic        read_apply;
   logic [31:0] read_value;
   logic        read_mapped;
 
@@ -62,22 +70,26 @@ module arn_top_regs
   logic [7:0]  stat_errors;
   logic [7:0]  ingress_errors;
 
-  // core reset as seen on axi_clk; a transaction executed while it is low gets SLVERR
-  always_ff @(posedge axi_clk) begin
-    core_run <= core_rst_n;
-  end
+  // The handshake state takes both reset ports as sampled at this edge, so that nothing is
+  // taken or answered after the first edge of a reset. A transaction with a handshake at an
+  // edge with rst_n low, or executed while the core domain is in reset, gets SLVERR.
+  assign core_live = core_port_rst_n & core_rst_n;
+  assign write_fire = (axi_awvalid & axi_awready) | (axi_wvalid & axi_wready);
+  assign read_fire = axi_arvalid & axi_arready;
 
   // write channel, the two low address bits ignored
   assign write_exec = write_address_held & write_data_held & ~axi_bvalid;
   assign write_address_next = (write_address_held & ~write_exec) | (axi_awvalid & axi_awready);
   assign write_data_next = (write_data_held & ~write_exec) | (axi_wvalid & axi_wready);
-  assign write_rank = write_exec & core_run & (write_address[11:2] == REG_RANK[11:2]);
-  assign write_epsilon = write_exec & core_run & (write_address[11:2] == REG_EPSILON[11:2]);
+  assign write_apply = write_exec & axi_port_rst_n & core_live & ~write_tainted;
+  assign write_rank = write_apply & (write_address[11:2] == REG_RANK[11:2]);
+  assign write_epsilon = write_apply & (write_address[11:2] == REG_EPSILON[11:2]);
 
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!axi_port_rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
+      write_tainted <= 1'b0;
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
@@ -85,8 +97,9 @@ module arn_top_regs
     end else begin
       write_address_held <= write_address_next;
       write_data_held <= write_data_next;
-      axi_awready <= core_rst_n & ~write_address_next;
-      axi_wready <= core_rst_n & ~write_data_next;
+      write_tainted <= (write_tainted & ~write_exec) | (write_fire & ~core_port_rst_n);
+      axi_awready <= core_live & ~write_address_next;
+      axi_wready <= core_live & ~write_data_next;
       if (write_exec) begin
         axi_bvalid <= 1'b1;
         axi_bresp <= (write_rank | write_epsilon) ? RESP_OKAY : RESP_SLVERR;
@@ -108,7 +121,7 @@ module arn_top_regs
 
   // configuration, cleared by the core reset only
   always_ff @(posedge axi_clk) begin
-    if (!core_run) begin
+    if (!core_port_rst_n) begin
       rank <= '0;
       epsilon <= '0;
       configured <= 1'b0;
@@ -138,6 +151,7 @@ module arn_top_regs
   assign read_exec = read_address_held & ~axi_rvalid;
   assign read_address_next = (read_address_held & ~read_exec) | (axi_arvalid & axi_arready);
   assign read_mapped = (read_address[11:4] == '0);
+  assign read_apply = read_mapped & core_live & ~read_tainted;
 
   always_comb begin
     case (read_address[3:2])
@@ -150,19 +164,21 @@ module arn_top_regs
   end
 
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!axi_port_rst_n) begin
       read_address_held <= 1'b0;
+      read_tainted <= 1'b0;
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rresp <= RESP_OKAY;
       axi_rdata <= '0;
     end else begin
       read_address_held <= read_address_next;
-      axi_arready <= core_rst_n & ~read_address_next;
+      read_tainted <= (read_tainted & ~read_exec) | (read_fire & ~core_port_rst_n);
+      axi_arready <= core_live & ~read_address_next;
       if (read_exec) begin
         axi_rvalid <= 1'b1;
-        axi_rresp <= (core_run & read_mapped) ? RESP_OKAY : RESP_SLVERR;
-        axi_rdata <= (core_run & read_mapped) ? read_value : '0;
+        axi_rresp <= read_apply ? RESP_OKAY : RESP_SLVERR;
+        axi_rdata <= read_apply ? read_value : '0;
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;
       end

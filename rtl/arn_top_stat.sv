@@ -3,6 +3,7 @@ module arn_top_stat
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
   input  logic                 enable,
   input  logic [RANK_BITS-1:0] rank,
@@ -36,7 +37,6 @@ module arn_top_stat
 
   localparam int SLICE_SUM_LATENCY = sum_latency(SLICES);
   localparam int GROUP_SUM_LATENCY = sum_latency(RANKS + 1);
-  localparam int SCALE_LATENCY = GROUP_SUM_LATENCY + RSQRT_LATENCY;
 
   // slice sum
   logic [31:0]                  slice_sum;
@@ -61,6 +61,7 @@ module arn_top_stat
   logic                         send_advanced;
   logic                         pending;
   logic                         out_load;
+  logic                         out_sent;
   logic                         take_stored;
   logic                         take_direct;
   logic                         out_clock;
@@ -90,9 +91,9 @@ module arn_top_stat
   // group sum and scale
   logic [31:0]                  epsilon_scaled;
   logic [31:0]                  group_sum;
-  logic [SCALE_LATENCY-1:0]     scale_valid_pipe;
-  logic [3:0]                   scale_slot_pipe [SCALE_LATENCY];
-  logic [SCALE_LATENCY-1:0]     scale_bank_pipe;
+  logic [GROUP_SUM_LATENCY-1:0] group_valid_pipe;
+  logic                         scale_busy;
+  logic                         scale_idle;
 
   arn_fp_sum #(.N(SLICES)) u_slice_sum (
     .clk(clk),
@@ -147,9 +148,9 @@ module arn_top_stat
         end else if (commit && norm_slot == 4'(s)) begin
           own_valid[s] <= 1'b0;
         end
-        if (sum_valid && sum_slot == 4'(s) && !take_direct) begin
+        if (sum_valid && sum_slot == 4'(s)) begin
           slot_unsent[s] <= 1'b1;
-        end else if (take_stored && send_row[3:0] == 4'(s)) begin
+        end else if (out_sent && st_out_data[32 +: 4] == 4'(s)) begin
           slot_unsent[s] <= 1'b0;
         end
       end
@@ -187,6 +188,7 @@ module arn_top_stat
   // statistic output and queue
   assign pending = (send_row != sum_row);
   assign out_load = ~st_out_valid | st_out_ready;
+  assign out_sent = st_out_valid & st_out_ready;
   assign take_stored = out_load & pending;
   assign take_direct = out_load & ~pending & sum_valid;
 
@@ -202,14 +204,18 @@ module arn_top_stat
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       st_out_valid <= 1'b0;
+    end else if (out_load) begin
+      st_out_valid <= pending | sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       send_row <= '0;
       send_advanced <= 1'b0;
     end else begin
-      if (out_load) begin
-        st_out_valid <= pending | sum_valid;
-      end
       if (take_stored || take_direct) begin
         send_row <= send_row + 1'b1;
         send_advanced <= 1'b1;
@@ -221,12 +227,18 @@ module arn_top_stat
 
   // peer statistic input register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       st_in_ready <= 1'b0;
+    end else begin
+      st_in_ready <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       reply_valid <= 1'b0;
       window_on <= 1'b0;
     end else begin
-      st_in_ready <= enable;
       reply_valid <= st_in_valid & st_in_ready;
       window_on <= started;
     end
@@ -281,8 +293,11 @@ module arn_top_stat
     end
   end
 
-  // normalization of the oldest row, at most two commands per slice and one egress row each
-  assign commit = head_complete & own_ok & own_head_valid & (outstanding != 2'd2) & row_free;
+  // normalization of the oldest row, at most two commands per slice and one egress row each;
+  // a row that completes while the previous one is in the group sum or the reciprocal square
+  // root waits for it, because the two units take one row at a time
+  assign scale_idle = ~(|group_valid_pipe) & ~scale_busy;
+  assign commit = head_complete & own_ok & own_head_valid & (outstanding != 2'd2) & row_free & scale_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,31 +341,31 @@ module arn_top_stat
     .sum(group_sum)
   );
 
-  arn_rsqrt u_rsqrt (
-    .clk(clk),
-    .s  (group_sum),
-    .r  (cmd_scale)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scale_valid_pipe <= '0;
+      group_valid_pipe <= '0;
     end else begin
-      scale_valid_pipe <= {scale_valid_pipe[SCALE_LATENCY-2:0], commit};
+      group_valid_pipe <= {group_valid_pipe[GROUP_SUM_LATENCY-2:0], commit};
     end
   end
 
+  arn_rsqrt u_rsqrt (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .start  (group_valid_pipe[GROUP_SUM_LATENCY-1]),
+    .s      (group_sum),
+    .busy   (scale_busy),
+    .done   (cmd_valid),
+    .r      (cmd_scale)
+  );
+
+  // slot and gamma bank of the one row in the scale path
   always_ff @(posedge clk) begin
-    scale_slot_pipe[0] <= norm_slot;
-    scale_bank_pipe[0] <= slot_bank[norm_slot];
-    for (int i = 1; i < SCALE_LATENCY; i++) begin
-      scale_slot_pipe[i] <= scale_slot_pipe[i-1];
-      scale_bank_pipe[i] <= scale_bank_pipe[i-1];
+    if (commit) begin
+      cmd_slot <= norm_slot;
+      cmd_gbank <= slot_bank[norm_slot];
     end
   end
-
-  assign cmd_valid = scale_valid_pipe[SCALE_LATENCY-1];
-  assign cmd_slot = scale_slot_pipe[SCALE_LATENCY-1];
-  assign cmd_gbank = scale_bank_pipe[SCALE_LATENCY-1];
 
 endmodule

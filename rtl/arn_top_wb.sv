@@ -3,6 +3,7 @@ module arn_top_wb #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         row_take,
@@ -96,7 +97,7 @@ module arn_top_wb #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       fab_wb_valid <= 1'b0;
     end else if (out_load) begin
       fab_wb_valid <= ~queue_empty | wb_valid;

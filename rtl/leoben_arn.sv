@@ -68,6 +68,7 @@ module leoben_arn
 
   // ingress
   logic                             ingress_enable;
+  logic                             stat_enable;
   logic                             join_valid;
   logic [3:0]                       join_slot;
   logic                             join_last;
@@ -152,44 +153,58 @@ module leoben_arn
 
   // registers
   arn_top_regs u_regs (
-    .axi_clk       (axi_clk),
-    .axi_rst_n     (axi_rst_n),
-    .clk           (clk),
-    .core_rst_n    (core_rst_n),
-    .axi_awvalid   (axi_awvalid),
-    .axi_awready   (axi_awready),
-    .axi_awaddr    (axi_awaddr),
-    .axi_wvalid    (axi_wvalid),
-    .axi_wready    (axi_wready),
-    .axi_wdata     (axi_wdata),
-    .axi_wstrb     (axi_wstrb),
-    .axi_bvalid    (axi_bvalid),
-    .axi_bready    (axi_bready),
-    .axi_bresp     (axi_bresp),
-    .axi_arvalid   (axi_arvalid),
-    .axi_arready   (axi_arready),
-    .axi_araddr    (axi_araddr),
-    .axi_rvalid    (axi_rvalid),
-    .axi_rready    (axi_rready),
-    .axi_rdata     (axi_rdata),
-    .axi_rresp     (axi_rresp),
-    .slots         (slots_used),
-    .credits       (credits),
-    .layer         (layer),
-    .bank          (bank),
-    .ingress_error (ingress_error),
-    .stat_error    (stat_error),
-    .rank          (rank),
-    .epsilon       (epsilon),
-    .configured    (configured)
+    .axi_clk        (axi_clk),
+    .axi_rst_n      (axi_rst_n),
+    .axi_port_rst_n (axi_aresetn),
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .core_port_rst_n(rst_n),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .slots          (slots_used),
+    .credits        (credits),
+    .layer          (layer),
+    .bank           (bank),
+    .ingress_error  (ingress_error),
+    .stat_error     (stat_error),
+    .rank           (rank),
+    .epsilon        (epsilon),
+    .configured     (configured)
   );
 
+  // ingress and statistic enables, registered because CONFIGURED comes from
+  // the register slave on the north edge, far from the spine
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ingress_enable <= 1'b0;
+      stat_enable <= 1'b0;
+    end else begin
+      ingress_enable <= configured & slices_ready;
+      stat_enable <= configured;
+    end
+  end
+
   // ingress
-  assign ingress_enable = configured & slices_ready;
 
   arn_top_ingress u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (rst_n),
     .scan_en         (scan_en),
     .enable          (ingress_enable),
     .lnk_in_valid    (lnk_in_valid),
@@ -403,8 +418,9 @@ module leoben_arn
   arn_top_stat u_stat (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
-    .enable       (configured),
+    .enable       (stat_enable),
     .rank         (rank),
     .epsilon      (epsilon),
     .sq_valid     (sq_valid),
@@ -434,6 +450,7 @@ module leoben_arn
   arn_top_egress #(.CREDIT_DELAY(RESET_DEPTH)) u_egress (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .rank          (rank),
@@ -454,6 +471,7 @@ module leoben_arn
   arn_top_wb u_wb (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (rst_n),
     .scan_en     (scan_en),
     .row_take    (row_take),
     .space       (wb_space),

@@ -44,7 +44,8 @@ for size in 4 8 9 12; do
   run sum$size tb_arn_fp_sum sum$size.hex "-GN=$size" "$root/rtl/arn_fp_sum.sv"
 done
 run mul3 tb_arn_fp_mul3 mul3.hex "" "$root/rtl/arn_fp_mul3.sv"
-run rsqrt tb_arn_rsqrt rsqrt.hex "" "$root/rtl/arn_rsqrt_table.sv" "$root/rtl/arn_rsqrt.sv"
+run rsqrt tb_arn_rsqrt rsqrt.hex "" "$root/tests/models/ICGx1_ASAP7_75t_R.sv" "$root/rtl/arn_clock_gate.sv" \
+  "$root/rtl/arn_rsqrt_table.sv" "$root/rtl/arn_rsqrt.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
