@@ -163,6 +163,10 @@ def square_vectors(rng, count):
     for exponent in (63, 64, 65, 126, 127, 128, 190, 191, 192):
         for _ in range(20):
             cases.append(fp32(rng.getrandbits(1), exponent, fraction_pattern(rng, 23)))
+    # fractions of one or two set bits, whose squares end in long runs of zeros
+    for high in range(23):
+        for low in range(high + 1):
+            cases.append(fp32(rng.getrandbits(1), rng.randint(64, 190), (1 << high) | (1 << low)))
     for _ in range(count):
         choice = rng.randrange(3)
         if choice == 0:
@@ -270,6 +274,27 @@ def sum_vectors(rng, count, size, chains):
     if chains or size <= 4:
         for _ in range(2000):
             cases.append(chain_operands(rng, size))
+    # few distinct exponents, so that the largest ties within and across groups
+    for _ in range(300):
+        exponent = rng.randint(3, 254)
+        cases.append([rng.choice([0, fp32(0, exponent - rng.randrange(3), fraction_pattern(rng, 23))])
+                      for _ in range(size)])
+    # gaps around the edge of the window and far beyond it
+    for gap in list(range(50, 72)) + [126, 127, 128, 129, 200, 253]:
+        for _ in range(6):
+            exponent = rng.randint(1 + gap, 254)
+            operands = [fp32(0, exponent, fraction_pattern(rng, 23))]
+            for _ in range(size - 1):
+                low = fp32(0, exponent - gap, fraction_pattern(rng, 23))
+                between = fp32(0, rng.randint(max(1, exponent - gap), exponent), fraction_pattern(rng, 23))
+                operands.append(rng.choice([low, between]))
+            rng.shuffle(operands)
+            cases.append(operands)
+    # the largest operand alone at each position
+    for position in range(size):
+        operands = [fp32(0, rng.randint(1, 120), rng.getrandbits(23)) for _ in range(size)]
+        operands[position] = fp32(0, rng.randint(121, 254), rng.getrandbits(23))
+        cases.append(operands)
     # carries out of the top across many equal operands
     for _ in range(100):
         value = fp32(0, rng.randint(1, 254), fraction_pattern(rng, 23))
@@ -302,6 +327,21 @@ def mul3_vectors(rng, count):
               (0x3F808000, 0x3F800000, 0x3F80), (0x3F818000, 0x3F800000, 0x3F80),
               (0x3F808001, 0x3F800000, 0x3F80), (0x3FFF8000, 0x3F800000, 0x3F80),
               (0x3FFFFFFF, 0x3FFFFFFF, 0x3FFF), (0x3FFFFFFF, 0x3FFFFFFF, 0xBFFF)]
+    # significands with trailing zeros that together put the last set bit of the product
+    # next to the rounding place
+    for _ in range(600):
+        zeros = rng.randint(38, 50)
+        zeros_g = rng.randint(max(0, zeros - 46), min(7, zeros))
+        zeros_x = rng.randint(max(0, zeros - zeros_g - 23), min(23, zeros - zeros_g))
+        zeros_s = zeros - zeros_g - zeros_x
+        if zeros_s > 23:
+            continue
+        fraction_x = ((rng.getrandbits(23) | 1) << zeros_x) & 0x7FFFFF
+        fraction_s = ((rng.getrandbits(23) | 1) << zeros_s) & 0x7FFFFF
+        fraction_g = ((rng.getrandbits(7) | 1) << zeros_g) & 0x7F
+        cases.append((fp32(rng.getrandbits(1), rng.randint(100, 150), fraction_x),
+                      fp32(rng.getrandbits(1), rng.randint(100, 150), fraction_s),
+                      bf16(rng.getrandbits(1), rng.randint(100, 150), fraction_g)))
     # exponents near the flush and overflow limits
     for _ in range(400):
         target = rng.choice([-127, -126, -125, 126, 127, 128])
