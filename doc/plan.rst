@@ -480,10 +480,9 @@ the first budget, and the depths measured on the RTL replace them.
    * - nine-input adder, with the completion test on the head copy in its
        first cycle
      - 4
-   * - seed and interpolation
-     - 3
-   * - Newton-Raphson step
-     - 8
+   * - reciprocal square root: seed, interpolation and one Newton-Raphson
+       step, whose four products share one multiplier
+     - 11
    * - broadcast
      - 2
    * - multiply and round
@@ -501,7 +500,12 @@ the first budget, and the depths measured on the RTL replace them.
    * - total
      - 30
 
-The first path leaves one cycle and the second two. In the second path the
+The first path leaves one cycle and the second two. The testbench's
+workload run measures 23 cycles on the first path and 28 on the second,
+because the egress bypass takes one cycle, not two. The reciprocal square
+root is iterative, since it forms one value a row, so a second row that
+completes within 15 cycles of the first waits for it; that is contention and
+outside the bound. In the second path the
 last word is written into the head copy in the table write cycle, so the
 completion test in the first adder cycle sees it without a select from the
 table. The refetch cycle after a completion delays the next row by one cycle

@@ -38,6 +38,7 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 # reset and scan ports, which the locked budgets do not name
 [[timing.port]]
 name = "*"
+modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"

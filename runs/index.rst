@@ -1,0 +1,75 @@
+Runs
+====
+
+Every run below was made with the project's own flow (``mk/flow.mk``) at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates, 30 ps setup and 8 ps hold
+uncertainty, scan flops swapped in and ideal clocks. No run has reached the
+clock tree yet, so hold figures are not meaningful and no routing figures
+exist. The RTL changed between most runs; each row names its state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - slice 1
+     - arn_slice
+     - first complete slice
+     - placement, no setup repair
+     - -283.9
+     - -64,001
+     - not routed
+     - not routed
+     - 5,891 (synthesis)
+     - 61%
+   * - slice 3
+     - arn_slice
+     - arithmetic of the first units
+     - placement with setup repair
+     - -106.0
+     - -835
+     - not routed
+     - not routed
+     - 5,859 (synthesis)
+     - 62%
+   * - slice 5
+     - arn_slice
+     - slice operand selects reworked
+     - placement with setup repair
+     - +3.6
+     - 0
+     - not routed
+     - not routed
+     - 5,911 (synthesis)
+     - 61.3%
+   * - top 2
+     - leoben_arn
+     - first complete top
+     - placement with setup repair
+     - -58.9
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - top 3
+     - leoben_arn
+     - statistic unit with own-word slot hold
+     - placement with setup repair
+     - -86.2
+     - -827
+     - not routed
+     - not routed
+     - 9,003 (synthesis, top's own)
+     - 72.9%
+
+The records of the runs that decided something are in this folder:
+``slice_placement.rst`` and ``top_placement.rst``.
