@@ -2,7 +2,7 @@ Leoben-ARN integration notes
 ============================
 
 ``leoben_arn`` terminates one scale-up link group, and the accelerator carries
-four of them. Each is a hard block of 516 x 256 um in ASAP7 that contains four
+four of them. Each is a hard block of 568.35 x 299.70 um in ASAP7 that contains four
 placed instances of the slice ``arn_slice``. It faces the link layer on its
 west edge, the local memory fabric on its east edge and the AXI4-Lite
 interconnect on its north edge. Port behaviour, formats and registers are
@@ -141,7 +141,7 @@ Floorplan and pins
    * - item
      - value
    * - outline
-     - 516 x 256 um
+     - 568.35 x 299.70 um
    * - routing layers
      - M1 to M7
    * - power layers
@@ -154,7 +154,7 @@ Floorplan and pins
      - AXI4-Lite, clocks, resets and scan ports, with ``clk`` above the
        centre of the slice array
 
-The four slices take the middle of the block in two rows of two, with a 40 um
+The four slices take the middle of the block in two rows of two, with a 54 um
 spine between the rows. The block uses every layer up to M9, so no chip-level
 routing can cross it.
 
@@ -162,7 +162,7 @@ Power
 -----
 
 The block draws about 0.31 W, or 0.49 A at 0.63 V, of which each slice takes
-about 65 mW over 192 x 108 um. The static drop of 2% per rail is shared as
+about 65 mW over 218.16 x 117.18 um. The static drop of 2% per rail is shared as
 1.6% in the top's grid and 0.4% in the slice grid, counted from the bumps, so
 the package and the chip's supply up to the bumps are outside this budget.
 The chip's bump array must give each rail a bump at most 32 um from the next

@@ -515,22 +515,27 @@ bound.
 Floorplan
 ---------
 
-The slice is sized from its expected placed area. Its 26,000 cells at about
-0.15 um2 give 3,900 um2 after synthesis. Scan adds 11 to 13% on ASAP7, and
-repair and the clock tree another 8 to 24%, which gives 4,700 to 5,500 um2.
-Every SRAM input also needs hold buffers, so 5,300 um2 of placed cells is
-taken. With the 5,899 um2 of macros this needs about 20,740 um2 at the
-specification's utilization of 54%, for example 192 x 108 um (20,736 um2,
-1.8:1). The outline and pins are fixed at RTL freeze
-from the first routed slice, and all four instances share one abstract.
+The slice is sized from its expected placed area. The plan assumed 26,000
+cells at about 0.15 um2, 3,900 um2 after synthesis, which scan (11 to 13% on
+ASAP7), repair and the clock tree (8 to 24%) and the hold buffers at the SRAM
+inputs take to about 5,300 um2 of placed cells. With the 5,899 um2 of macros
+that needed about 20,740 um2 at the specification's utilization of 54%, for
+example 192 x 108 um. The first placed slice had 45,689 cells and 6,636 um2
+of cells and taps at placement, and filled 61.3% of that outline. The outline
+is therefore sized from that placement. The cells grow by 16% to routing, the
+middle of the range above, which gives 6,636 x 1.16 + 5,899 = 13,597 um2 and
+25,180 um2 of core at 54%. On 430 rows and a width on both the site and the M5
+pitch this is 218.16 x 117.18 um (1.86:1), which is 49.9% full at placement.
+The outline and pins are fixed at RTL freeze from the first routed slice, and
+all four instances share one abstract.
 
 The slice has one pin edge, a long edge that faces the spine, with its clock
-pin at the middle. About 500 pins on 192 um are one pin per 0.38 um, or one
-per eight M5 tracks. The four row-buffer SRAMs stand in two mirrored pairs
-along the opposite edge. Each pair is 33.4 um wide with its pin edges facing
-outward, and the SRAMs reach 84 of the 108 um, so every pin edge faces
-placement area with room for hold buffers. The gamma store sits beside the
-rescale multipliers. The slice routes on M1 to M5.
+pin at the middle. About 490 pins on 218 um are one pin per 0.45 um. The four
+row-buffer SRAMs stand in two mirrored pairs along the opposite edge. Each
+pair is 33.4 um wide with its pin edges facing outward, and the SRAMs reach 84
+of the 117 um, so every pin edge faces placement area with room for hold
+buffers. The gamma store sits beside the rescale multipliers. The slice
+routes on M1 to M5.
 
 The top holds the slices in two rows of two with a horizontal spine between
 them. The southern slices are placed R0 and MY and the northern ones MX and
@@ -542,45 +547,44 @@ R180, so that every pin edge faces the spine.
    * - region
      - width (um)
      - height (um)
-     - area (um2)
    * - four slices
-     - 2 x 192
-     - 2 x 108
-     - 82,944
+     - 2 x 218.16
+     - 2 x 117.18
    * - channel between the west and east slices
      - 12
-     - 2 x 108
-     - 2,592
+     - 2 x 117.18
    * - spine
-     - 396
-     - 40
-     - 15,840
+     - 448
+     - 54
+   * - strip north of the slices
+     - 448
+     - 10
    * - west column
      - 80
-     - 256
-     - 20,480
+     - full height
    * - east column
      - 40
-     - 256
-     - 10,240
+     - full height
    * - top
-     - 516
-     - 256
-     - 132,096
+     - 568.35
+     - 299.70
 
-The width is 80 + 192 + 12 + 192 + 40 = 516 um and the height
-108 + 40 + 108 = 256 um, close to 2:1. The spine carries the ingress join, the
-slice registers and the statistic logic at its centre, so the scale and gamma
-bank reach the four slices over equal distances and one register hop covers
-the 350 um to the far slice on M6 and M7. The wide streams run along the spine
-rather than over the slices. The east half carries the partial and residual
-streams in and the write-back out, about 780 wires. The 40 um of the spine
-hold 833 M4 and 625 M6 horizontal tracks, so these streams take about 53% of
-them. The west column holds the link registers, the
-egress logic and the four egress SRAMs in two mirrored pairs, one above the
-other (2 x 84 um), with their pin edges facing the logic. The east column
-holds the fabric registers and the AXI slave sits on the north edge above the
-centre. The top routes on M1 to M7 and few of its signals cross the slices.
+The width is 80 + 218.16 + 12 + 218.16 + 40 um, rounded to whole sites, and
+the height 117.18 + 54 + 117.18 + 10 um, rounded to whole rows, 1.90:1. The
+spine carries the ingress join, the slice registers and the statistic logic at
+its centre, so the scale and gamma bank reach the four slices over equal
+distances and one register hop covers the far slice on M6 and M7. The wide
+streams run along the spine rather than over the slices. A 40 um spine held
+6,740 um2 of the top's cells (43%, the placer's density limit) and its global
+route overflowed 4,203 times, nearly all on horizontal layers where the reply
+table meets the wide streams. At 54 um the spine is 31% full and the same
+route overflows 9 times. The strip north of the slices holds the registers of
+the AXI, clock and test ports, which detailed placement could not fit
+otherwise. The west column holds the link registers, the egress logic and the
+four egress SRAMs in two mirrored pairs, one above the other, with their pin
+edges facing the logic. The east column holds the fabric registers, and the
+AXI slave sits on the north edge above the centre. The top routes on M1 to M7
+and few of its signals cross the slices.
 
 Clocks and resets
 -----------------
@@ -619,8 +623,8 @@ Power
 -----
 
 Power is about 65 mW a slice and 50 mW for the top, 0.31 W in all, or 0.49 A
-at 0.63 V. A slice draws 3.1 W/mm2 over its 192 x 108 um, and the grid is
-designed for 3.5 W/mm2, 12% above that. The macros take 18 mW of each slice
+at 0.63 V. A slice draws 2.5 W/mm2 over its 218.16 x 117.18 um, and the grid is
+designed for 3.5 W/mm2, 40% above that. The macros take 18 mW of each slice
 and 16 mW of the top.
 
 The static drop of 2% per rail (12.6 mV) is shared as 0.4% (2.5 mV) inside the

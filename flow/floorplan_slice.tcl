@@ -2,9 +2,24 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/query.tcl
 set block [ord::get_db_block]
 
-# outline: 192 x 108 um, sized for 54% once scan, repair and the tree are in; the width is a
-# multiple of the site and of the M5 pitch, so that mirrored copies in the top stay on track
-initialize_floorplan -die_area {0 0 192.24 108.0} -core_area {0.54 0.54 191.70 107.46} -site asap7sc7p5t
+# outline from the placed area: cells and taps 6,636 um2, macros 5,899 um2
+# routed: 6,636 x 1.16 + 5,899 = 13,597 um2, at 54% 25,180 um2 of core
+# 430 rows of 0.27 um and 505 steps of 0.432 um: 218.16 x 117.18 um, 25,203 um2 of core, 1.86:1
+set placed_cells 6636.0
+set placed_macros 5899.0
+set growth 0.16
+set utilization 0.54
+set margin 0.54
+set rows 430
+set core_height [expr {$rows * 0.27}]
+set core_needed [expr {($placed_cells * (1 + $growth) + $placed_macros) / $utilization}]
+
+# the width is a multiple of the site and of the M5 pitch, so that mirrored copies in the top stay on track
+set width_step 0.432
+set die_width [expr {$width_step * ceil(($core_needed / $core_height + 2 * $margin) / $width_step)}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # row buffer: two back-to-back pairs on the south edge, at a quarter and three quarters of
@@ -46,8 +61,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # pins: every port on the north edge, which faces the spine in the top, in data-flow order from
 # ingress to the normalized output, with the clock at the middle and the control pins beside it
-set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
-set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
 set middle [expr {$die_width / 2}]
 set placed [list clk]
 place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}] $die_height] \

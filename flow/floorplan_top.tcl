@@ -6,8 +6,11 @@ set db [ord::get_db]
 # columns and gaps around the slice array
 set west_column 80.0
 set east_column 40.0
-set spine 40.0
 set channel 12.0
+
+# spine: 6,740 um2 of placed cells in 396 x 40 um (43%), 4,198 horizontal overflows in global routing
+# 448 x 54 um: 7,436 um2 of cells (31%), 35% more horizontal tracks, 8 overflows; a whole number of rows
+set spine 54.0
 # a strip above the northern slices for the registers of the AXI, clock and test ports
 set north_strip 10.0
 set margin 0.54

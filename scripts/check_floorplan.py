@@ -14,8 +14,9 @@ VERTICAL = {'M1', 'M3', 'M5', 'M7', 'M9'}
 
 TARGETS = {
     'arn_slice': {
-        'die': (192.0, 108.0),
+        'die': (218.16, 117.18),
         'utilization_pct': 54.0,
+        'growth_to_route': 0.16,
         'top_layer': 'M5',
         'supply_layers': ('M1', 'M5'),
         'supply_pin_layer': 'M5',
@@ -24,15 +25,16 @@ TARGETS = {
         'pin_room_um': 8.0,
     },
     'leoben_arn': {
-        'die': (516.0, 256.0),
+        'die': (568.35, 299.7),
         'utilization_pct': None,
+        'growth_to_route': None,
         'top_layer': 'M7',
         'supply_layers': ('M1', 'M9'),
         'supply_pin_layer': None,
         'macros': {'arn_slice': 4, 'fakeram_256x128': 4},
         'halo_um': 2.0,
         'pin_room_um': 8.0,
-        'spine_um': (35.0, 45.0),
+        'spine_um': (50.0, 58.0),
         'channel_um': 12.0,
     },
 }
@@ -194,6 +196,7 @@ def check(args):
             max(row[0] + row[2] for row in design['rows']), max(row[1] for row in design['rows']) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
+    macro_area = 0.0
     macros = {}
     cells = []
     for name, component in design['components'].items():
@@ -201,7 +204,7 @@ def check(args):
         if master in masters and masters[master]['class'].startswith('BLOCK'):
             macros[name] = component
             size = masters[master]['size']
-            cell_area += size[0] * size[1]
+            macro_area += size[0] * size[1]
             continue
         lef = masters.get(base_name(master))
         if lef is None:
@@ -211,10 +214,14 @@ def check(args):
             failures.append(f'{name} is not placed')
         cell_area += lef['size'][0] * lef['size'][1]
         cells.append((name, component, lef))
-    utilization = 100.0 * cell_area / core_area
-    notes.append(f'utilization {utilization:.1f}% ({cell_area:.0f} of {core_area:.0f} um2)')
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    notes.append(f'utilization {utilization:.1f}% ({cell_area + macro_area:.0f} of {core_area:.0f} um2)')
     if target['utilization_pct'] is not None and utilization > target['utilization_pct']:
         failures.append(f'utilization {utilization:.1f}% above {target["utilization_pct"]}%')
+    # the routed target itself is checked on the routed level; here only the expected growth is shown
+    if target['growth_to_route'] is not None:
+        routed = 100.0 * (cell_area * (1 + target['growth_to_route']) + macro_area) / core_area
+        notes.append(f'utilization about {routed:.1f}% once routed, with {100 * target["growth_to_route"]:.0f}% more cells')
 
     # macros: count, orientation, pin edges facing placement area, keep-outs
     counts = {}
