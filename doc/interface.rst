@@ -39,6 +39,13 @@ Clocks and resets
      - in, out
      - scan chains 0 to 7 on ``clk``, chain 8 on ``axi_clk``
 
+``test_mode`` holds the chip enables of every SRAM and the enables of the
+gamma store low, so that scan test leaves the memories as they were. The
+control logic goes on: a gamma load taken while ``test_mode`` is 1 still
+toggles the bank bit and counts in LAYER but stores nothing, a row taken then
+keeps the sums of the earlier row in its slot, and what the egress buffer
+returns then is undefined. ``test_mode`` is 0 in functional operation.
+
 Both resets are sampled on a rising edge of their own clock and must be held
 low for at least 16 cycles of ``clk``. The AXI master runs on the same
 ``axi_clk``. The readies and valids named below are low at every edge after

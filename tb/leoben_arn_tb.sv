@@ -5,12 +5,12 @@ module leoben_arn_tb;
   import arn_pkg::*;
 
   localparam int BEATS = BEATS_PER_ROW;
-  localparam int MAX_SET_ROWS = 48;
-  localparam int MAX_LOADS = 8;
-  localparam int MAX_ROWS = 72;
+  localparam int MAX_SET_ROWS = 256;
+  localparam int MAX_LOADS = 16;
+  localparam int MAX_ROWS = 256;
   localparam int MAX_ITEMS = (MAX_ROWS + MAX_LOADS) * BEATS;
-  localparam int MAX_REPLIES = 512;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int MAX_REPLIES = 2048;
+  localparam int MAX_SEGMENTS = 12;
 
   // reply anchors
   localparam int AT_START = 0;
@@ -37,7 +37,7 @@ module leoben_arn_tb;
   localparam int ROW_INTERVAL_LIMIT = 128;
   localparam int STALL_LIMIT = 5000;
   localparam int AXI_LIMIT = 2000;
-  localparam int CYCLE_LIMIT = 60000;
+  localparam int CYCLE_LIMIT = 120000;
 
   // clocks and resets
   real period_ns = 1.0;
@@ -199,6 +199,7 @@ module leoben_arn_tb;
   bit reply_sent [MAX_REPLIES];
   int stat_errors_sent = 0;
   bit rows_held = 1'b0;
+  bit link_held = 1'b0;
   int lnk_gap = 0;
   int part_gap = 0;
   int res_gap = 0;
@@ -245,6 +246,12 @@ module leoben_arn_tb;
   int credit_budget = 0;
   bit credit_at_release = 1'b0;
   int credit_reset_tail = 0;
+
+  // egress with test_mode high, compared but not required to match
+  bit egress_blind = 1'b0;
+  bit egress_first_free = 1'b0;
+  int blind_beats = 0;
+  int blind_matches = 0;
 
   // egress drain measurement
   bit drain_armed = 1'b0;
@@ -603,10 +610,10 @@ module leoben_arn_tb;
 
     // sources
     if (segment_active && (rst_n || core_entering)) begin
-      if (!rows_held && !lnk_offer && lnk_next < row_count * BEATS && !chance(lnk_gap)) begin
+      if (!rows_held && !link_held && !lnk_offer && lnk_next < row_count * BEATS && !chance(lnk_gap)) begin
         lnk_offer = 1'b1;
       end
-      if (!rows_held && !part_offer && part_next < row_count * BEATS && !chance(part_gap)) begin
+      if (!rows_held && !link_held && !part_offer && part_next < row_count * BEATS && !chance(part_gap)) begin
         part_offer = 1'b1;
       end
       if (!rows_held && !res_offer && res_next < item_count && !chance(res_gap)) begin
@@ -1004,10 +1011,17 @@ module leoben_arn_tb;
     if (lnk_out_header != header) begin
       mismatch("lnk_out_header", row, beat, {224'd0, header}, {224'd0, lnk_out_header}, 32);
     end
-    if (lnk_out_data != expected) begin
+    if (egress_blind) begin
+      blind_beats++;
+      if (lnk_out_data == expected) begin
+        blind_matches++;
+      end
+    end else if (lnk_out_data != expected && !(egress_first_free && beat == 0)) begin
       mismatch("lnk_out_data", row, beat, expected, lnk_out_data, 256);
     end
     if (beat == 0) begin
+      check(last_beat_cycle[row] >= 0 && last_beat_cycle[row] < cycle,
+            $sformatf("row 0x%04h leaves before its own statistic was formed", row_number(row)));
       if (last_reply_cycle[row] < 0) begin
         check(0, $sformatf("row 0x%04h leaves before its last peer statistic", row_number(row)));
       end else begin
@@ -1357,6 +1371,10 @@ module leoben_arn_tb;
     fire_anchor(AT_START, -1, cycle);
   endtask
 
+  function automatic int row_count_of(input int index);
+    return int'(test_segments[index][31:16]);
+  endfunction
+
   function automatic bit segment_complete();
     return lnk_next == row_count * BEATS && part_next == row_count * BEATS && res_next == item_count
            && wb_next == row_count * BEATS && st_next == row_count && out_next == row_count * BEATS
@@ -1548,6 +1566,10 @@ module leoben_arn_tb;
       end
     end
     check(last - first == 3, "the four held rows were not completed in consecutive cycles");
+
+    // each possible last word of a row
+    run_segment(1);
+    quiet_check(0, 0);
   endtask
 
   task automatic run_reply_errors();
@@ -1696,6 +1718,69 @@ module leoben_arn_tb;
     $display("widest row interval across the first two layer changes: %0d", widest);
     check_intervals(row_first + 11, row_first + row_count - 1, "after the held gamma load");
     report_latencies(row_first, row_first + row_count - 1, 0);
+
+    // a load taken with test_mode high moves the bank bit and LAYER but writes no gamma,
+    // so the next two rows take the gamma loaded two layers before
+    link_held = 1'b1;
+    test_mode = 1'b1;
+    begin_segment(1);
+    while (loads_done < 5) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    check(lnk_next == 0 && part_next == 0, "row beats offered while test_mode was high");
+    expect_register(REG_LAYER, layer_word());
+    test_mode = 1'b0;
+    wait_cycles(4);
+    link_held = 1'b0;
+    wait_segment();
+    quiet_check(0, 0);
+
+    // rows taken with test_mode high leave the row memory unwritten; their words come once
+    // it is low, with exactly the credits they need so that none is banked afterwards.
+    // Beat 0 is not compared, because a copy of it may be kept outside the memory.
+    egress_first_free = 1'b1;
+    credit_budget = row_count_of(2) * BEATS - credits;
+    credit_mode = CREDIT_BUDGET;
+    test_mode = 1'b1;
+    begin_segment(2);
+    while (beats_accepted < row_count * BEATS) begin
+      @(posedge clk);
+    end
+    wait_cycles(32);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    fire_anchor(AT_PHASE, 1, cycle);
+    wait_segment();
+    egress_first_free = 1'b0;
+    quiet_check(0, 0);
+
+    // rows normalized with no credit, then sent with test_mode high: the egress memory
+    // is not read, so a beat sent then must not come out as normalized
+    credit_mode = CREDIT_OFF;
+    begin_segment(3);
+    while (replies_sent < reply_count) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
+    check(out_next == 0 && credits == 0, "test_mode egress: rows left before the credits came");
+    test_mode = 1'b1;
+    egress_blind = 1'b1;
+    wait_cycles(8);
+    credit_mode = CREDIT_PLENTY;
+    while (out_next < row_count * BEATS) begin
+      @(posedge clk);
+    end
+    wait_cycles(2);
+    test_mode = 1'b0;
+    egress_blind = 1'b0;
+    wait_segment();
+    $display("test_mode egress: %0d of %0d beats as normalized", blind_matches, blind_beats);
+    check(blind_beats == row_count * BEATS && blind_matches <= 8,
+          $sformatf("test_mode egress: %0d of %0d beats as normalized", blind_matches, blind_beats));
+    quiet_check(0, 0);
+    run_segment(4);
+    quiet_check(0, 0);
   endtask
 
   task automatic run_special_values();

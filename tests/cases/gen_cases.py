@@ -13,7 +13,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from arn_model import BEATS, ELEMENTS, PEERS, Rank, peer_statistic, random_gamma, row_header, stat_word  # noqa: E402
+from arn_model import (BEATS, ELEMENTS, PEERS, Rank, peer_statistic, random_gamma, row_header, slice_sums,  # noqa: E402
+                       stat_word, sums, to_beats)
+from arn_numerics import eps_scale, fsum, mul3  # noqa: E402
 
 # reply anchors, as decoded by the testbench
 AT_START = 0
@@ -30,6 +32,7 @@ ERROR = 2
 EXACT = 4
 
 EPSILON_1E5 = 0x3727C5AC
+SLOTS_PER_RANK = 16
 
 
 def package_lanes():
@@ -161,9 +164,14 @@ class DataSet:
         self.rows = []
         self.gammas = []
 
-    def load(self, gamma):
+    def load(self, gamma, written=True):
         self.gammas.append([value & 0xFFFF for value in gamma])
-        self.model.load_gamma(gamma)
+        if written:
+            self.model.load_gamma(gamma)
+        else:
+            # test_mode holds the store's enables low, so only the bank bit and LAYER move
+            self.model.bank ^= 1
+            self.model.loads += 1
         return len(self.gammas) - 1
 
     def add(self, peer, partial, residual, peer_inputs=None, peer_stats=None, epsilon=None):
@@ -273,10 +281,186 @@ def layers_set():
     add_rows(1)
     data.load(gammas[3])
     add_rows(3)
+
+    # a load with test_mode high, then a layer change between every two rows; beat 0 repeats
+    # what the bank holds, because a copy of it may live outside the gamma memory
+    blind = random_gamma(rng)
+    blind[:16] = data.model.banks[data.model.bank ^ 1][:16]
+    data.load(blind, written=False)
+    add_rows(2)
+    for _ in range(6):
+        data.load(random_gamma(rng))
+        add_rows(1)
+
+    # four rows taken with test_mode high, four that leave with it high, then two rows
+    first = len(data.rows)
+    add_rows(10)
+
+    # with the row memory not written, a row is normalized from the sums of the row before
+    # it in the same slot, sixteen rows earlier in this stream
+    for index in range(first, first + 4):
+        result = data.rows[index]["result"]
+        gamma = data.model.banks[result.bank]
+        stale = data.rows[index - SLOTS_PER_RANK]["result"].y
+        result.egress = to_beats([mul3(value, result.scale, g) for value, g in zip(stale, gamma)])
     return data
 
 
-SPECIAL_EPSILONS = [0x00000000, 0x71800000, 0x7A000000, 0xBF800000, 0x7FC00000, 0x00400000]
+SPECIAL_EPSILONS = [0x00000000, 0x71800000, 0x7A000000, 0xBF800000, 0x7FC00000, 0x00400000, 0x39000000,
+                    0x78A00000]
+
+# fp32 pattern from a biased exponent
+def fp32(exponent, fraction=0):
+    return (exponent << 23) | (fraction & 0x7FFFFF)
+
+
+def element_at(slice_index, lane, partial, pair=0):
+    # an element of the slice that the lane gives to the partial, in beat pair pair
+    return 16 * (2 * pair + partial // 2) + 4 * slice_index + lane + 2 * (partial % 2)
+
+
+def own_statistic(peer, partial, residual):
+    return fsum(slice_sums(sums(peer, partial, residual), LANES))
+
+
+def aimed_row(data, rng, index, end):
+    # a row whose group sum S falls at one end of seed interval index
+    odd, n = divmod(index, 64)
+    if n < 7:
+        exponent = 114 - odd
+    elif n < 14:
+        exponent = -126 + odd
+    else:
+        exponent = -126 + odd + 2 * ((n * 37 + 11 * odd) % (121 - odd))
+    biased = exponent + 13 + 127
+    fraction = (n << 17) | (0x1FFFF if end else 0)
+    target = fp32(biased, fraction)
+
+    scale = (exponent - 27) // 2
+    if biased - 32 >= 127 and n % 8 == 3:
+        peer, partial, residual = zero_shard(), zero_shard(), zero_shard()
+        peer[rng.randrange(ELEMENTS)] = power(0)
+    else:
+        peer = gaussian_shard(rng, scale, 1.0)
+        partial = gaussian_shard(rng, scale, 0.5)
+        residual = gaussian_shard(rng, scale, 0.5)
+    statistic = own_statistic(peer, partial, residual)
+
+    main = index % PEERS
+    stats = []
+    for slot in range(PEERS):
+        if biased - 32 >= 127:
+            stats.append(fp32(127, rng.getrandbits(23)))
+        else:
+            small = biased - 40 - rng.randint(0, 8)
+            stats.append(fp32(small, rng.getrandbits(23)) if small > 0 else 0)
+    stats[main] = target
+    for _ in range(16):
+        total = fsum([statistic] + stats + [eps_scale(0)])
+        if total == target:
+            break
+        stats[main] -= total - target
+    row = data.add(peer, partial, residual, peer_stats=stats, epsilon=0)
+    assert data.rows[row]["result"].total == target, (index, end, hex(target))
+    return row
+
+
+def corner_rows(data, rng):
+    def normal_peers():
+        return [peer_shards(rng, "normal") for _ in range(PEERS)]
+
+    def add(peer, partial, residual, peers=None, stats=None):
+        if stats is None and peers is None:
+            peers = normal_peers()
+        data.add(peer, partial, residual, peers, peer_stats=stats, epsilon=0)
+
+    # a nan, then an infinite square, in each operand of a slice's sum of partials
+    for position in range(8):
+        lane, partial_index = divmod(position, 4)
+        peer, partial, residual = own_inputs(rng, "normal")
+        element = element_at(position % 4, lane, partial_index, rng.randrange(32))
+        peer[element] = 0x7FC0 | rng.getrandbits(6)
+        add(peer, partial, residual)
+    for position in range(8):
+        lane, partial_index = divmod(position, 4)
+        peer, partial, residual = own_inputs(rng, "normal")
+        element = element_at((position + 1) % 4, lane, partial_index, rng.randrange(32))
+        sign = position & 1
+        peer[element], partial[element], residual[element] = power(63, sign), power(63, sign), 0
+        add(peer, partial, residual)
+
+    # exponent 0xFE in one operand of the sums of partials, of slices and of the group, 0x7F with a
+    # nonzero fraction in the others
+    for position in range(8):
+        lane, partial_index = divmod(position, 4)
+        big = (position + 2) % 4
+        peer, partial, residual = zero_shard(), zero_shard(), zero_shard()
+        pair = rng.randrange(32)
+        for other in range(8):
+            element = element_at(big, other // 4, other % 4, pair)
+            peer[element] = power(63) | 0x40 if other == position else power(0) | 0x20
+        for slice_index in range(4):
+            if slice_index != big:
+                peer[element_at(slice_index, rng.randrange(2), rng.randrange(4), rng.randrange(32))] = power(0) | 0x20
+        add(peer, partial, residual, stats=[fp32(127, rng.getrandbits(23)) for _ in range(PEERS)])
+
+    # a nan, then an infinity, in each peer operand of the group sum
+    for slot in range(PEERS):
+        for special in (0x7FC00000 | rng.getrandbits(22), 0x7F800000):
+            peer, partial, residual = own_inputs(rng, "normal")
+            stats = [peer_statistic(p, q, r, LANES) for p, q, r in normal_peers()]
+            stats[slot] = special
+            add(peer, partial, residual, stats=stats)
+
+    # three-input sums near the largest finite value, overflowing through rounding or not
+    near = [(0x7F00, 0x7F00, power(103, True)), (0x7F00, 0x7F00, power(102, True)),
+            (0x7F00, 0x7F00, power(104, True)), (0x7F00, 0x7F00, power(103, True) | 0x40),
+            (0x7F7F, 0x7B7F, 0x777F), (0x7F7F, 0x7B7F, 0x7780)]
+    for row in range(2):
+        peer, partial, residual = own_inputs(rng, "normal")
+        for slot, element in enumerate(range(row, ELEMENTS, 7)):
+            terms = list(near[(slot + row) % len(near)])
+            rng.shuffle(terms)
+            if slot % 3 == 2:
+                terms = [negate(term) for term in terms]
+            peer[element], partial[element], residual[element] = terms
+        add(peer, partial, residual)
+
+    # sums with full 24-bit significands for every partial-product row of mul3
+    for _ in range(4):
+        peer, partial, residual = [], [], []
+        for _ in range(ELEMENTS):
+            exponent = rng.randint(-10, 10)
+            sign = rng.getrandbits(1)
+            peer.append(power(exponent, sign) | rng.getrandbits(7))
+            partial.append(power(exponent - 8, sign) | rng.getrandbits(7))
+            residual.append(power(exponent - 16, sign) | rng.getrandbits(7))
+        add(peer, partial, residual)
+
+    # cancellation and alignment over exponent gaps of 0 to 40
+    for _ in range(4):
+        peer, partial, residual = [], [], []
+        for _ in range(ELEMENTS):
+            exponent = rng.randint(-20, 20)
+            first = power(exponent, rng.getrandbits(1)) | rng.getrandbits(7)
+            if rng.random() < 0.5:
+                second = negate(first) ^ rng.getrandbits(rng.randint(1, 7))
+                third = power(exponent - rng.randint(0, 40), rng.getrandbits(1)) | rng.getrandbits(7)
+            else:
+                second = power(exponent - rng.randint(0, 40), rng.getrandbits(1)) | rng.getrandbits(7)
+                third = power(exponent - rng.randint(0, 40), rng.getrandbits(1)) | rng.getrandbits(7)
+            terms = [first, second, third]
+            rng.shuffle(terms)
+            peer.append(terms[0])
+            partial.append(terms[1])
+            residual.append(terms[2])
+        add(peer, partial, residual)
+
+    # every seed interval of the reciprocal square root, at one end and some at both
+    for index in range(128):
+        aimed_row(data, rng, index, index & 1)
+    for index in range(0, 128, 4):
+        aimed_row(data, rng, index, 1)
 
 
 def special_set():
@@ -361,6 +545,8 @@ def special_set():
     for epsilon in SPECIAL_EPSILONS[1:]:
         peer, partial, residual = base()
         data.add(peer, partial, residual, normal_peers(), epsilon=epsilon)
+
+    corner_rows(data, random.Random(7005))
     return data
 
 
@@ -706,6 +892,27 @@ def layer_change(data):
         else:
             timing = spread(rng, 0, 60)
         add_replies(test, index, timing, shuffled(rng))
+
+    # a load sent with test_mode high, then a new layer between every two rows
+    test.segment(6, data.model.epsilon)
+    index = len(test.rows)
+    test.gamma(4)
+    for layer in range(-1, 6):
+        if layer >= 0:
+            test.gamma(5 + layer)
+        for _ in range(2 if layer < 0 else 1):
+            row = test.row(index, 0x0400 + index)
+            add_replies(test, row, spread(rng, 0, 60), shuffled(rng))
+            index += 1
+
+    # rows taken with test_mode high, normalized once it is low again; rows that leave
+    # with test_mode high; then two plain rows
+    for count, timing in ((4, [at(AT_PHASE, 1, slot) for slot in range(PEERS)]), (4, None), (2, None)):
+        test.segment(6, data.model.epsilon)
+        for _ in range(count):
+            row = test.row(index, 0x0400 + index)
+            add_replies(test, row, timing or spread(rng, 0, 60), shuffled(rng))
+            index += 1
     return test
 
 
@@ -724,6 +931,14 @@ def special_values(data):
             add_replies(test, row, spread(rng, 0, 80), shuffled(rng))
             index += 1
             number += 1
+
+    # arithmetic corners and the seed intervals, with EPSILON zero
+    test.segment(0, 0)
+    while index < len(data.rows):
+        row = test.row(index, number)
+        add_replies(test, row, spread(rng, 0, 80), shuffled(rng))
+        index += 1
+        number += 1
     return test
 
 
@@ -826,6 +1041,29 @@ def burst(data):
     for n in range(2, 6):
         index = n
         test.reply(test.legit_word(index, slow), AT_STATISTIC, 5, 30, LEGIT, index)
+
+    # the word that completes a row comes from each peer slot in turn, or is the row's own
+    # statistic, or every word comes as the row sharing the entry leaves
+    test.segment(7, data.model.epsilon)
+    first = len(test.rows)
+    rows = [test.row(n % len(data.rows), 0x0A0A + n) for n in range(40)]
+    for n, index in enumerate(rows):
+        if n < 14:
+            late = n % PEERS
+            timing = spread(rng, 0, 20)
+            timing[late] = quick(150 + 10 * n)
+            order = [slot for slot in range(PEERS) if slot != late] + [late]
+        elif n < 20:
+            timing = [at(AT_FIRST_BEAT, None, rng.randint(0, 40)) for _ in range(PEERS)]
+            order = shuffled(rng)
+        elif n >= 32:
+            timing = [at(AT_EGRESS_DONE, rows[n - 32], slot % 3) for slot in range(PEERS)]
+            order = shuffled(rng)
+        else:
+            timing = spread(rng, 0, 60)
+            order = shuffled(rng)
+        add_replies(test, index, timing, order)
+    assert first == rows[0]
     return test
 
 
@@ -847,7 +1085,8 @@ TESTS = [
 ]
 
 # array sizes of the testbench
-LIMITS = {"set_rows": 48, "loads": 8, "rows": 72, "items": (72 + 8) * BEATS, "replies": 512, "segments": 8}
+LIMITS = {"set_rows": 256, "loads": 16, "rows": 256, "items": (256 + 16) * BEATS, "replies": 2048,
+          "segments": 12}
 
 
 def main():
