@@ -15,8 +15,9 @@ egress SRAMs in the west column.
 
 ## Status
 
-The figures below come from commit `89b66b6` (RTL and flow as placed) and
-the testbench runs of the same RTL. The design is not signed off: it has been
+The placement figures below come from the RTL of commit `89b66b6` and the
+floorplan scripts of commit `b2af316`; the testbench and mutant figures from
+commit `8aa7fc7`, whose RTL is the same. The design is not signed off: it has been
 taken through placement at both levels, and clock trees, routing, GDS and the
 full `signoff run` have not been made yet.
 
