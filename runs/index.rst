@@ -71,5 +71,28 @@ exist. The RTL changed between most runs; each row names its state.
      - 9,003 (synthesis, top's own)
      - 72.9%
 
+   * - slice final
+     - arn_slice
+     - commit 89b66b6, outline 218.16 x 117.18 um
+     - placement with setup repair
+     - +4.66
+     - 0
+     - not routed
+     - not routed
+     - 6,004 (synthesis)
+     - 49.9%
+   * - top final
+     - leoben_arn
+     - commit 89b66b6, 568.35 x 299.70 um, 54 um spine
+     - placement with setup repair
+     - -16.24
+     - -85.3
+     - 9 in a trial global route
+     - not routed
+     - 8,963 (synthesis, top's own)
+     - 70.3%
+
 The records of the runs that decided something are in this folder:
-``slice_placement.rst`` and ``top_placement.rst``.
+``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``
+and ``top_final_placement.rst``, with the pictures ``arn_slice_place.png`` and
+``leoben_arn_place.png``.
