@@ -165,7 +165,7 @@ module arn_fp_square
     end else if (overflow_step[step]) begin
       result = FP32_INF;
     end else begin
-      result = {1'b0, exponent_step[step][7:0], fraction};
+      result = {1'b0, 8'(exponent_step[step]), fraction};
     end
   end
 

@@ -163,10 +163,10 @@ module arn_fp_sum
       exponent_max = 8'd0;
       for (int k = 0; k < N; k++) begin
         for (int j = 0; j < N; j++) begin
-          if (j < k && at_least[j][k]) begin
+          if (j < k && 1'({at_least[j]} >> k)) begin
             is_max[k] = 1'b0;
           end
-          if (j > k && !at_least[k][j]) begin
+          if (j > k && !1'({at_least[k]} >> j)) begin
             is_max[k] = 1'b0;
           end
         end
@@ -178,7 +178,7 @@ module arn_fp_sum
       distance = '0;
       for (int k = 0; k < N; k++) begin
         for (int j = 0; j < N; j++) begin
-          distance[k] = distance[k] | (is_max[j] ? difference[j][k] : 8'd0);
+          distance[k] = distance[k] | (is_max[j] ? 8'({difference[j]} >> 8 * k) : 8'd0);
         end
       end
     end

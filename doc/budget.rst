@@ -1,0 +1,318 @@
+Leoben-ARN slice budget
+=======================
+
+The slice ``arn_slice`` is hardened once and placed four times in
+``leoben_arn`` (``u_slice0`` to ``u_slice3``), so it is closed against a
+single constraint set that must hold in every position. The set is given in
+``constraints/arn_slice.func.sdc`` and, with the 10 ns clock of scan shift, in
+``constraints/arn_slice.shift.sdc``. It holds an assumed clock latency for the
+top's trunk and an input and output delay for every port. It was set from
+the floorplan at RTL freeze, and it is rebudgeted once from the first flat
+timing run of the assembled design with extracted parasitics.
+
+Every functional slice port is registered inside the slice, and its other end
+is registered in the spine of the top. No logic stands between the two
+registers, so each port's path runs from one to the other through the port
+buffers of both levels and the wire across the boundary. The slice's pin edge faces
+the spine in all four positions (R0 and MY in the south, MX and R180 in the
+north), and the H of the trunk gives the four slice clock pins equal
+branches. The slice side of every port is therefore the same in every
+instance, and the top side differs only in the length of the spine wire,
+which the budget covers for the farthest pin.
+
+Clock latency
+-------------
+
+The slice's set gives ``clk`` a source latency of 250 ps, the trunk's share
+of the insertion cap (Leoben-ARN specification, Clocks and resets). The trunk
+runs from the ``clk`` pin down the channel between the northern slices to the
+centre of the slice array, 10 + 117.18 + 27 = 154 um, and then in an H to the
+middle of each slice's pin edge, 6 + 109.08 = 115 um across and 27 um up or
+down. Every slice clock pin is thus about 296 um of wire from the block's
+clock pin.
+
+The port delays count from the mean clock arrival at the slice's registers,
+and that mean includes the source latency. The trunk latency therefore drops
+out of every port budget. An error in the trunk estimate moves an instance's
+registers and the reference of its port budgets together, and it shows only
+in the insertion delay and in the skew between the levels.
+
+Port budgets
+------------
+
+A port's path has one cycle, 1,000 ps less the setup uncertainty of 30 ps.
+The top's part is set by the longest spine hop, which reaches the far slice
+from the centre of the spine on M6 and M7. The port registers of both levels
+stay within 30 ps of their clock's mean arrival (Leoben-ARN specification,
+Clocks and resets), and the figures below for the scan flop (``SDFHx1``, LVT)
+are read from the kit's Liberty at a load of about 2 fF.
+
+Input, late (300 ps)
+   The spine register may launch 30 ps after the mean. Its clock-to-output is
+   about 60 ps at SS with the late derate, which leaves about 210 ps for the
+   repeated spine wire to the pin. The slice keeps 670 ps for its port
+   buffer, the wire to its input register and that register's setup time of
+   about 34 ps. The larger share is the slice's, because its port registers
+   are placed by the slice's own flow and need not stand at the pin edge.
+
+Input, early (-10 ps)
+   The spine register may launch 30 ps before the mean, and its fastest
+   clock-to-output is about 29 ps at FF (27 ps with the early derate), so data
+   changes no earlier than 3 ps before the mean, before any wire delay. The
+   set assumes 10 ps before the mean, which leaves 7 ps for a faster driver
+   or a shorter wire.
+
+Output, late (300 ps)
+   The top needs the pin's data 300 ps before the mean capture edge. That
+   covers the wire back to the spine register, its setup time of about 34 ps
+   at SS and a capture up to 30 ps before the mean, so about 236 ps of wire.
+   The slice keeps 670 ps from its clock to the pin.
+
+Output, early (-40 ps)
+   The spine register may capture 30 ps after the mean, and its hold time is
+   about 2 ps at FF, so with no wire delay the top needs the pin's old value
+   until 32 ps after the mean. The set has the slice hold it until 40 ps after
+   the mean, 8 ps more. The hold uncertainty of 8 ps is applied by each level
+   on top of this.
+
+The reset ``rst_n`` comes from a registered pipeline in the spine and takes
+the input budget. The scan ports ``scan_in`` and ``scan_out`` take the same
+budgets in both modes, against the 10 ns clock in ``shift``. ``scan_en`` and
+``test_mode`` are held by case analysis and ``clk`` carries the clock, so these
+three have no budget.
+
+.. list-table:: First budget, from the floorplan at RTL freeze (ps, from the mean clock arrival at the slice's registers)
+   :header-rows: 1
+
+   * - port group
+     - ports
+     - direction
+     - max
+     - min
+     - derivation
+   * - reset
+     - ``rst_n``
+     - input
+     - 300
+     - -10
+     - spine reset pipeline to the slice's reset register
+   * - ingress
+     - ``in_valid``, ``in_peer``, ``in_part``, ``in_res``, ``in_slot``,
+       ``in_last``
+     - input
+     - 300
+     - -10
+     - spine register to the slice's input register
+   * - ingress ready
+     - ``in_ready``
+     - output
+     - 300
+     - -40
+     - slice register to the spine register
+   * - gamma write
+     - ``gw_valid``, ``gw_bank``, ``gw_addr``, ``gw_data``
+     - input
+     - 300
+     - -10
+     - spine register to the slice's input register
+   * - write-back
+     - ``wb_valid``, ``wb_data``
+     - output
+     - 300
+     - -40
+     - slice register to the spine's write-back queue
+   * - statistic
+     - ``sq_valid``, ``sq_slot``, ``sq_sum``
+     - output
+     - 300
+     - -40
+     - slice register to the four-input slice adder's input register
+   * - rescale command
+     - ``sc_valid``, ``sc_slot``, ``sc_gbank``, ``sc_scale``
+     - input
+     - 300
+     - -10
+     - broadcast register at the centre of the spine to the slice's command
+       register
+   * - normalized output
+     - ``nm_valid``, ``nm_data``
+     - output
+     - 300
+     - -40
+     - slice register to the gather register
+   * - scan chains
+     - ``scan_in``, ``scan_out``
+     - input, output
+     - 300
+     - -10, -40
+     - chain flop to chain flop, as the data ports
+   * - clock
+     - ``clk``
+     - input
+     - 250
+     - 250
+     - source latency of the trunk
+
+Rebudget
+--------
+
+The rebudget takes, for every port group, the worst late and early external
+delay over the four instances from the flat run with extracted parasitics at
+SS and FF, and sets the group's bounds from them. It is made once, and the
+set that results is frozen for both levels.
+
+No flat run with extracted parasitics exists yet, so this table is not yet
+filled.
+
+.. list-table:: Budget after the rebudget (ps)
+   :header-rows: 1
+
+   * - port group
+     - first max, min
+     - flat worst late, early
+     - after rebudget max, min
+   * - reset
+     - 300, -10
+     - not yet filled
+     - not yet filled
+   * - ingress
+     - 300, -10
+     - not yet filled
+     - not yet filled
+   * - ingress ready
+     - 300, -40
+     - not yet filled
+     - not yet filled
+   * - gamma write
+     - 300, -10
+     - not yet filled
+     - not yet filled
+   * - write-back
+     - 300, -40
+     - not yet filled
+     - not yet filled
+   * - statistic
+     - 300, -40
+     - not yet filled
+     - not yet filled
+   * - rescale command
+     - 300, -10
+     - not yet filled
+     - not yet filled
+   * - normalized output
+     - 300, -40
+     - not yet filled
+     - not yet filled
+   * - scan chains
+     - 300, -10 and -40
+     - not yet filled
+     - not yet filled
+   * - clock
+     - 250
+     - not yet filled
+     - not yet filled
+
+Budget in flat timing
+---------------------
+
+In flat timing the boundary has no delay of its own, so a budget is read as
+the external delay that the slice's set would need to carry at a pin to give
+the timing found there. Let M be the mean clock arrival at the flops of the
+instance at the corner, each flop's arrival taken midway between its early
+and late arrival. Only data launched by ``clk`` on paths that end at a check
+of the mode is counted.
+
+An input pin meets its budget when:
+
+* the latest arrival at the pin is at most M + 300 ps, and
+* the earliest arrival at the pin is at least M - 10 ps.
+
+An output pin meets its budget when, with T the clock period, R_late the
+earliest required time at the pin from the top's setup checks and R_early the
+latest required time from its hold checks:
+
+* M + T - 30 ps - R_late is at most 300 ps, and
+* M + 8 ps - R_early is at least -40 ps.
+
+The two output figures are the output delays that would give the pin the
+slack it has in the assembled design, with the slice's setup and hold
+uncertainties of 30 ps and 8 ps. If every port meets its budget and the slice
+meets its own constraints, every path across the boundary meets its flat
+check, up to the three readings below.
+
+* The timer keeps no arrival at a hierarchical pin. The arrival is read at
+  the input of the first cell inside the slice and the required time at the
+  output of the slice cell that drives the pin. The flow puts a buffer at
+  every port, so the wire between that cell and the pin is a few micrometres
+  long. It counts against the budget on the late side and for it on the
+  early side.
+* The slice's own analysis adds the delay of its modelled driver
+  (``BUFx4``) to the input delay, so the late input check here is stricter
+  than the slice's and the early input check more lenient by that driver's
+  early delay. The slice's hold slack at its inputs must cover it.
+* The clock, the ports held by case analysis, an output that the top does
+  not read and a port that no check of the mode reaches are listed as such
+  and have nothing to meet. A port that is timed on one side only fails.
+
+Flat timing runs
+----------------
+
+``make flat-timing`` runs ``scripts/flat_timing.tcl`` in a separate ``sta``
+process for each mode (``func``, ``shift``) and corner (SS, FF), since with
+several corners loaded at once the derived clock latencies mix the corners.
+Each run links both final netlists, reads the top's SPEF and the slice's SPEF
+once for each instance by its path, reads the top's constraints of the mode
+with propagated clocks, and writes a report and a summary to ``build/flat``
+(``func_slow.rpt``, ``func_slow.summary`` and so on). The netlists and SPEF
+files are taken from each level's signoff run (``layout/final.v`` and
+``parasitics/SS.spef`` or ``FF.spef``) when it exists, and otherwise from the
+flow (``6_final.v`` and ``6_final.spef``, or ``6_final_slow.spef`` and
+``6_final_fast.spef`` where a corner has its own extraction). They
+can be set on the make command line as ``FLAT_SLICE_NETLIST``,
+``FLAT_TOP_NETLIST``, ``FLAT_SLICE_SPEF_slow``, ``FLAT_SLICE_SPEF_fast``,
+``FLAT_TOP_SPEF_slow`` and ``FLAT_TOP_SPEF_fast``.
+
+.. list-table:: Items of a run's summary
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - inputs
+     - every netlist, SPEF, constraint and Liberty file can be read
+   * - link, cells modelled
+     - the netlists link with no warning, and every connected cell has a
+       timing view (tap cells have none and no pins)
+   * - parasitics
+     - every net with a load is annotated, in full
+   * - setup, hold (each clock)
+     - the worst slack of the clock's path group is at least 0, as is that of
+       any other group that has paths (asynchronous, gated clock)
+   * - clocked flops
+     - the active edge of a clock reaches every flop
+   * - insertion ``clk``, ``axi_clk``
+     - the latest flop of both levels is at most 595 ps and 714 ps from its
+       clock port
+   * - skew ``clk``, ``axi_clk``
+     - the latest minus the earliest flop of the clock, over both levels, is
+       at most 100 ps
+   * - budget (each instance, input and output, late and early)
+     - every budgeted port of the instance meets its budget as above
+
+Flop arrivals leave out the memories and the clock gates. The sequential
+libraries are read from a copy without the condition on the clock gate's
+falling arc, as signoff reads them, because with ``scan_en`` held at 1 that
+condition stops the rising edge at every gate and leaves the flops behind it
+untimed in ``shift``. Warnings from the constraints and the run time are
+listed in the summary for information. A run that cannot read an input,
+or stops, fails, and ``make flat-timing`` fails when any run does.
+
+``make flat-timing-bad`` runs the script on a two-slice case in
+``tests/cases/flat`` whose far slice gets ``in_valid`` through a long thin
+wire. The case meets setup and hold, so the target passes only when the
+script fails on that instance's late input budget alone, and when a missing
+SPEF fails the inputs.
+
+For development the script runs on placed netlists with ``FLAT_NO_SPEF=1``.
+Wires are then not timed and clocks stay ideal, so the budgets count from the
+clock edge, and the parasitics, insertion and skew items fail. Such a run is
+never a sign-off result.
