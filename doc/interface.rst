@@ -276,8 +276,8 @@ the beats of a row, in idle cycles of the residual stream, so that a layer
 change costs no row time.
 
 The block holds two gamma banks and a bank bit. A load writes the bank that
-the bit does not select. The bit toggles, and LAYER increments, when the 64th
-beat of a load is accepted. A row takes the bank that the bit selects at its
+the bit does not select. The bit toggles when the 64th beat of a load is
+accepted, and LAYER (its count and bit 16 together) follows one cycle later. A row takes the bank that the bit selects at its
 first beat, so rows take gamma in stream order. To give the last row of layer
 L the gamma of layer L, the fabric sends the 64th gamma beat of layer L+1 after
 the first beat of that row.

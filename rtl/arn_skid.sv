@@ -1,6 +1,7 @@
 module arn_skid #(
   parameter int WIDTH = 8,
-  parameter bit SKID = 1'b1
+  parameter bit SKID = 1'b1,
+  parameter bit OUTPUT_PORT = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -42,14 +43,19 @@ module arn_skid #(
     assign head_valid_next = ~head_load | skid_valid | in_fire;
     assign head_held_next = ~head_load ? head_held : (skid_valid ? skid_held : in_held);
 
+    // a head that drives an output port also takes the port reset
+    always_ff @(posedge clk) begin
+      if (!rst_n || (OUTPUT_PORT && !port_rst_n)) begin
+        out_valid <= 1'b0;
+      end else if (head_load) begin
+        out_valid <= skid_valid | in_fire;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        out_valid <= 1'b0;
         skid_valid <= 1'b0;
       end else begin
-        if (head_load) begin
-          out_valid <= skid_valid | in_fire;
-        end
         skid_valid <= skid_valid_next;
       end
     end
@@ -91,7 +97,7 @@ module arn_skid #(
 
     // one register: the port takes a beat only into an empty head
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || (OUTPUT_PORT && !port_rst_n)) begin
         out_valid <= 1'b0;
       end else begin
         out_valid <= head_valid_next;

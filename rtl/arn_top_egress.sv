@@ -31,6 +31,7 @@ module arn_top_egress
 
   logic [CREDIT_DELAY-1:0] credit_pipe;
   logic                    credit_in;
+  logic [7:0]              credit_count;
   logic [BEAT_BITS-1:0]    gather_beat;
   logic                    gather_clock;
   logic [255:0]            gather_data;
@@ -100,7 +101,7 @@ module arn_top_egress
   end
 
   // buffer arbitration
-  assign credit_available = (credits != '0);
+  assign credit_available = (credit_count != '0);
   assign buffer_empty = (stored == '0) & ~deferred & ~read1_valid & ~read2_valid;
   assign bypass = nm_valid & buffer_empty & credit_available;
   assign write_new = nm_valid & ~bypass;
@@ -123,7 +124,7 @@ module arn_top_egress
       stored <= '0;
       deferred <= 1'b0;
       bypass_valid <= 1'b0;
-      credits <= '0;
+      credit_count <= '0;
     end else begin
       if (write_now || bypass) begin
         write_pointer <= write_pointer + 1'b1;
@@ -138,8 +139,13 @@ module arn_top_egress
       end
       deferred <= defer;
       bypass_valid <= bypass;
-      credits <= credits + 8'(credit_in) - 8'(read_now | bypass);
+      credit_count <= credit_count + 8'(credit_in) - 8'(read_now | bypass);
     end
+  end
+
+  // STATUS reads a copy, which keeps the counter beside the arbitration
+  always_ff @(posedge clk) begin
+    credits <= credit_count;
   end
 
   // gather register, also the buffer write data

@@ -39,7 +39,7 @@ module arn_top_ingress
   output logic [SLOTS-1:0]     slot_bank,
   output logic [4:0]           slots_used,
   output logic [15:0]          layer,
-  output logic                 bank,
+  output logic                 layer_bank,
   output logic                 ingress_error
 );
 
@@ -70,6 +70,8 @@ module arn_top_ingress
   logic [COOL_BITS-1:0]  cooldown;
   logic [3:0]            release_slot;
   logic [BEAT_BITS-1:0]  gamma_count;
+  logic                  bank;
+  logic                  load_done;
   logic                  gamma_hold;
   logic                  header_mismatch;
   logic                  row_wait;
@@ -241,13 +243,27 @@ module arn_top_ingress
     if (!rst_n) begin
       gamma_count <= '0;
       bank <= 1'b0;
-      layer <= '0;
     end else if (gamma_take) begin
       gamma_count <= gamma_count + 1'b1;
       if (gamma_count == LAST_BEAT) begin
         bank <= ~bank;
-        layer <= layer + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_done <= gamma_take & (gamma_count == LAST_BEAT);
+  end
+
+  // LAYER is placed with the register slave, far from the join, so it counts the registered
+  // load event and changes one cycle after the bank bit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      layer <= '0;
+      layer_bank <= 1'b0;
+    end else if (load_done) begin
+      layer <= layer + 1'b1;
+      layer_bank <= ~layer_bank;
     end
   end
 

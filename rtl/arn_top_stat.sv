@@ -60,17 +60,19 @@ module arn_top_stat
   logic [ROW_BITS-1:0]          send_row;
   logic                         send_advanced;
   logic                         pending;
-  logic                         out_load;
-  logic                         out_sent;
+  logic                         out_ready;
+  logic [63:0]                  out_word;
   logic                         take_stored;
   logic                         take_direct;
-  logic                         out_clock;
+  logic                         sent;
+  logic [3:0]                   sent_slot;
 
   // replies
   logic                         reply_valid;
   logic [ROW_BITS-1:0]          reply_row;
   logic [RANK_BITS-1:0]         reply_rank;
   logic [30:0]                  reply_value;
+  logic [RANK_BITS-1:0]         table_rank;
   logic                         window_on;
   logic [(RANKS-1)*32-1:0]      head_value;
   logic                         head_complete;
@@ -90,6 +92,7 @@ module arn_top_stat
 
   // group sum and scale
   logic [31:0]                  epsilon_scaled;
+  logic [31:0]                  epsilon_term;
   logic [31:0]                  group_sum;
   logic [GROUP_SUM_LATENCY-1:0] group_valid_pipe;
   logic                         scale_busy;
@@ -150,7 +153,7 @@ module arn_top_stat
         end
         if (sum_valid && sum_slot == 4'(s)) begin
           slot_unsent[s] <= 1'b1;
-        end else if (out_sent && st_out_data[32 +: 4] == 4'(s)) begin
+        end else if (sent && sent_slot == 4'(s)) begin
           slot_unsent[s] <= 1'b0;
         end
       end
@@ -187,28 +190,31 @@ module arn_top_stat
 
   // statistic output and queue
   assign pending = (send_row != sum_row);
-  assign out_load = ~st_out_valid | st_out_ready;
-  assign out_sent = st_out_valid & st_out_ready;
-  assign take_stored = out_load & pending;
-  assign take_direct = out_load & ~pending & sum_valid;
+  assign take_stored = out_ready & pending;
+  assign take_direct = out_ready & ~pending & sum_valid;
+  assign out_word = {13'b0, rank, send_row, pending ? send_value : slice_sum};
 
-  arn_clock_gate u_out_gate (
-    .clk    (clk),
-    .enable (take_stored | take_direct),
-    .scan_en(scan_en),
-    .gclk   (out_clock)
+  // output register and skid entry, so that st_out_ready only reaches registers at the pin
+  arn_skid #(.WIDTH(64), .SKID(1'b1), .OUTPUT_PORT(1'b1)) u_out_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .port_rst_n(port_rst_n),
+    .scan_en   (scan_en),
+    .enable    (1'b1),
+    .hold      (1'b0),
+    .in_valid  (pending | sum_valid),
+    .in_ready  (out_ready),
+    .in_data   (out_word),
+    .in_held   (1'b0),
+    .out_valid (st_out_valid),
+    .out_ready (st_out_ready),
+    .out_data  (st_out_data)
   );
 
-  always_ff @(posedge out_clock) begin
-    st_out_data <= {13'b0, rank, send_row, pending ? send_value : slice_sum};
-  end
-
+  // slot freed one cycle after the transfer
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      st_out_valid <= 1'b0;
-    end else if (out_load) begin
-      st_out_valid <= pending | sum_valid;
-    end
+    sent <= st_out_valid & st_out_ready;
+    sent_slot <= st_out_data[32 +: 4];
   end
 
   always_ff @(posedge clk) begin
@@ -250,11 +256,17 @@ module arn_top_stat
     reply_value <= st_in_data[30:0];
   end
 
+  // RANK copy beside the reply table, because the register slave is far away. The first word
+  // reaches the table three cycles after RANK is written, so the copy is always current.
+  always_ff @(posedge clk) begin
+    table_rank <= rank;
+  end
+
   arn_top_reply_table u_reply_table (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .rank          (rank),
+    .rank          (table_rank),
     .reply_valid   (reply_valid),
     .reply_row     (reply_row),
     .reply_rank    (reply_rank),
@@ -334,10 +346,16 @@ module arn_top_stat
     end
   end
 
+  // copy beside the adder, because the scaled value is placed near the register slave. EPSILON
+  // changes only while no row is open, so the extra cycle is never seen.
+  always_ff @(posedge clk) begin
+    epsilon_term <= epsilon_scaled;
+  end
+
   // group sum and reciprocal square root
   arn_fp_sum #(.N(RANKS + 1)) u_group_sum (
     .clk(clk),
-    .x  ({epsilon_scaled, head_value, own_head}),
+    .x  ({epsilon_term, head_value, own_head}),
     .sum(group_sum)
   );
 

@@ -1,5 +1,5 @@
 module arn_top_wb #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,8 +17,8 @@ module arn_top_wb #(
   output logic [255:0] fab_wb_data
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 2);
-  localparam int CAPACITY = DEPTH + 1;
+  localparam int CAPACITY = DEPTH + 2;
+  localparam int COUNT_BITS = $clog2(CAPACITY + 1);
 
   logic [255:0]          entry [DEPTH];
   logic [DEPTH-1:0]      entry_clock;
@@ -26,22 +26,17 @@ module arn_top_wb #(
   logic [DEPTH-1:0]      read_select;
   logic [DEPTH-1:0]      stored;
   logic                  queue_empty;
-  logic                  out_load;
+  logic                  out_ready;
   logic                  pop;
   logic                  push;
-  logic                  out_enable;
-  logic                  out_clock;
   logic [255:0]          out_next;
   logic                  sent;
   logic [COUNT_BITS-1:0] reserved;
   logic [COUNT_BITS-1:0] reserved_next;
 
   assign queue_empty = ~|stored;
-  assign out_load = ~fab_wb_valid | fab_wb_ready;
-  assign pop = out_load & ~queue_empty;
-  assign push = wb_valid & ~(out_load & queue_empty);
-  assign out_enable = out_load & (~queue_empty | wb_valid);
-  assign sent = fab_wb_valid & fab_wb_ready;
+  assign pop = out_ready & ~queue_empty;
+  assign push = wb_valid & ~(out_ready & queue_empty);
 
   // queue with one-hot pointers
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -77,7 +72,8 @@ module arn_top_wb #(
     end
   end
 
-  // output register, fed from the oldest entry or straight from the spine
+  // output register and skid entry, fed from the oldest entry or straight from the spine, so
+  // that fab_wb_ready only reaches registers at the pin
   always_comb begin
     out_next = wb_data & {256{queue_empty}};
     for (int i = 0; i < DEPTH; i++) begin
@@ -85,26 +81,27 @@ module arn_top_wb #(
     end
   end
 
-  arn_clock_gate u_out_gate (
-    .clk    (clk),
-    .enable (out_enable),
-    .scan_en(scan_en),
-    .gclk   (out_clock)
+  arn_skid #(.WIDTH(256), .SKID(1'b1), .OUTPUT_PORT(1'b1)) u_out_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .port_rst_n(port_rst_n),
+    .scan_en   (scan_en),
+    .enable    (1'b1),
+    .hold      (1'b0),
+    .in_valid  (~queue_empty | wb_valid),
+    .in_ready  (out_ready),
+    .in_data   (out_next),
+    .in_held   (1'b0),
+    .out_valid (fab_wb_valid),
+    .out_ready (fab_wb_ready),
+    .out_data  (fab_wb_data)
   );
 
-  always_ff @(posedge out_clock) begin
-    fab_wb_data <= out_next;
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
-      fab_wb_valid <= 1'b0;
-    end else if (out_load) begin
-      fab_wb_valid <= ~queue_empty | wb_valid;
-    end
+    sent <= fab_wb_valid & fab_wb_ready;
   end
 
-  // space for every beat accepted at ingress and not yet sent
+  // space for every beat taken at ingress and not yet sent, freed one cycle after the transfer
   assign reserved_next = reserved + COUNT_BITS'(row_take) - COUNT_BITS'(sent);
 
   always_ff @(posedge clk) begin

@@ -84,7 +84,7 @@ module leoben_arn
   logic [SLOTS-1:0]                 slot_bank;
   logic [4:0]                       slots_used;
   logic [15:0]                      layer;
-  logic                             bank;
+  logic                             layer_bank;
   logic                             ingress_error;
 
   // statistic
@@ -179,7 +179,7 @@ module leoben_arn
     .slots          (slots_used),
     .credits        (credits),
     .layer          (layer),
-    .bank           (bank),
+    .bank           (layer_bank),
     .ingress_error  (ingress_error),
     .stat_error     (stat_error),
     .rank           (rank),
@@ -236,7 +236,7 @@ module leoben_arn
     .slot_bank       (slot_bank),
     .slots_used      (slots_used),
     .layer           (layer),
-    .bank            (bank),
+    .layer_bank      (layer_bank),
     .ingress_error   (ingress_error)
   );
 
