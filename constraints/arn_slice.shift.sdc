@@ -72,8 +72,10 @@ set_input_delay {*}$core -min $input_min $command
 set_output_delay {*}$core -max $output_max [get_ports nm_*]
 set_output_delay {*}$core -min $output_min [get_ports nm_*]
 
-# scan chains
-set_input_delay {*}$core -max $input_max [get_ports scan_in*]
+# scan chains; a top chain can enter or leave a slice straight at a top scan port, whose tester budget
+# is 2,000 ps at 100 MHz, so the slice's scan pins take that budget and 100 ps of top wiring
+set scan_max 2100
+set_input_delay {*}$core -max $scan_max [get_ports scan_in*]
 set_input_delay {*}$core -min $input_min [get_ports scan_in*]
-set_output_delay {*}$core -max $output_max [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_max [get_ports scan_out*]
 set_output_delay {*}$core -min $output_min [get_ports scan_out*]

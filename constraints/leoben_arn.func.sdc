@@ -71,8 +71,8 @@ set_output_delay {*}$core -max $fabric_budget $fabric_outputs
 set_output_delay {*}$core -min 0 $fabric_outputs
 
 # AXI4-Lite registers
-set axi_inputs [get_ports -filter "direction == input" axi_*]
-set axi_outputs [get_ports -filter "direction == output" axi_*]
+set axi_inputs [get_ports -filter "direction == input" {axi_aw* axi_w* axi_b* axi_ar* axi_r* axi_aresetn}]
+set axi_outputs [get_ports -filter "direction == output" {axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
 set_input_delay {*}$axi -max $axi_budget $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max $axi_budget $axi_outputs

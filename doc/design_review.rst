@@ -5,7 +5,8 @@ The plan was checked against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the
 budgets. Every fault below was shown with a failing case, and the plan was
 changed before design work. Findings R13 to R17 were found on the revised
-plan and are fixed in Leoben-ARN interface. The counterexamples of the model
+plan and are fixed in Leoben-ARN interface. R18 was found in the first global
+route of the slice and changed its floorplan. The counterexamples of the model
 check of the statistic exchange are listed in Leoben-ARN specification,
 section Model check.
 
@@ -174,6 +175,20 @@ section Model check.
        handshakes completed before the reset took effect is answered with
        SLVERR.
      - ``+test=rank_write_in_reset``
+   * - R18
+     - The slice routes on M1 to M5, of which only M2 and M4 run east-west,
+       and each row-buffer SRAM blocks M1 to M4 over 84 of the slice's 117 um.
+       With back-to-back pairs at a quarter and three quarters of the width,
+       the logic fell into three columns joined only by the 31 um above the
+       SRAMs, while the write data reach all four SRAMs and the read data of
+       all four meet at the operand register. Global routing overflowed
+       52,163 times.
+     - serious
+     - Two SRAMs at each end of the south edge, every pin edge turned to the
+       middle. The outer SRAM of each end faces a 16 um channel without rows,
+       which carries only its own wiring, up and over the inner SRAM. The
+       placement density was lowered from 0.60 to 0.45.
+     - slice global route (runs, slice routing)
 
 The runs for R4, R5, R6 and R9 need the placed and routed design and have not
 been made yet.

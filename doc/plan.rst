@@ -521,21 +521,26 @@ ASAP7), repair and the clock tree (8 to 24%) and the hold buffers at the SRAM
 inputs take to about 5,300 um2 of placed cells. With the 5,899 um2 of macros
 that needed about 20,740 um2 at the specification's utilization of 54%, for
 example 192 x 108 um. The first placed slice had 45,689 cells and 6,636 um2
-of cells and taps at placement, and filled 61.3% of that outline. The outline
-is therefore sized from that placement. The cells grow by 16% to routing, the
-middle of the range above, which gives 6,636 x 1.16 + 5,899 = 13,597 um2 and
-25,180 um2 of core at 54%. On 430 rows and a width on both the site and the M5
-pitch this is 218.16 x 117.18 um (1.86:1), which is 49.9% full at placement.
-The outline and pins are fixed at RTL freeze from the first routed slice, and
-all four instances share one abstract.
+of cells and taps at placement, and filled 61.3% of that outline. Its clock
+tree and hold repair added 5% to that area, and 2% more is allowed for the
+repair after routing, which gives 6,636 x 1.07 + 5,899 = 13,000 um2 and
+24,074 um2 of core at 54%. On 430 rows and a width on both the site and the M5
+pitch this is 208.66 x 117.18 um (1.78:1). The outline and the pins were fixed
+with it at RTL freeze, and all four instances share one abstract.
 
 The slice has one pin edge, a long edge that faces the spine, with its clock
-pin at the middle. About 490 pins on 218 um are one pin per 0.45 um. The four
-row-buffer SRAMs stand in two mirrored pairs along the opposite edge. Each
-pair is 33.4 um wide with its pin edges facing outward, and the SRAMs reach 84
-of the 117 um, so every pin edge faces placement area with room for hold
-buffers. The gamma store sits beside the rescale multipliers. The slice
-routes on M1 to M5.
+pin at the middle. About 490 pins on 209 um are one pin per 0.43 um. The
+slice routes on M1 to M5, of which only M2 and M4 run east-west, and each
+row-buffer SRAM blocks M1 to M4 over 84 of the 117 um. The four SRAMs
+therefore stand two at each end of the south edge, every pin edge turned to
+the middle (MY in the west, R0 in the east), so that one placement area lies
+between them. The inner SRAM of each end faces that area. The outer one faces
+a 16 um channel without rows, which carries only its own wiring up and over
+the inner SRAM, with its clock and control pins at the top, next to the clock
+tree. Back-to-back pairs at a quarter and three quarters of the width split
+the logic into three columns, and their global route did not converge
+(Leoben-ARN design review, R18). The gamma store stands at the middle of the
+south edge.
 
 The top holds the slices in two rows of two with a horizontal spine between
 them. The southern slices are placed R0 and MY and the northern ones MX and
@@ -548,16 +553,16 @@ R180, so that every pin edge faces the spine.
      - width (um)
      - height (um)
    * - four slices
-     - 2 x 218.16
+     - 2 x 208.66
      - 2 x 117.18
    * - channel between the west and east slices
      - 12
      - 2 x 117.18
    * - spine
-     - 448
+     - 429
      - 54
    * - strip north of the slices
-     - 448
+     - 429
      - 10
    * - west column
      - 80
@@ -566,11 +571,11 @@ R180, so that every pin edge faces the spine.
      - 40
      - full height
    * - top
-     - 568.35
+     - 549.34
      - 299.70
 
-The width is 80 + 218.16 + 12 + 218.16 + 40 um, rounded to whole sites, and
-the height 117.18 + 54 + 117.18 + 10 um, rounded to whole rows, 1.90:1. The
+The width is 80 + 208.66 + 12 + 208.66 + 40 um, rounded to whole sites, and
+the height 117.18 + 54 + 117.18 + 10 um, rounded to whole rows, 1.83:1. The
 spine carries the ingress join, the slice registers and the statistic logic at
 its centre, so the scale and gamma bank reach the four slices over equal
 distances and one register hop covers the far slice on M6 and M7. The wide
@@ -623,8 +628,8 @@ Power
 -----
 
 Power is about 65 mW a slice and 50 mW for the top, 0.31 W in all, or 0.49 A
-at 0.63 V. A slice draws 2.5 W/mm2 over its 218.16 x 117.18 um, and the grid is
-designed for 3.5 W/mm2, 40% above that. The macros take 18 mW of each slice
+at 0.63 V. A slice draws 2.7 W/mm2 over its 208.66 x 117.18 um, and the grid is
+designed for 3.5 W/mm2, 30% above that. The macros take 18 mW of each slice
 and 16 mW of the top.
 
 The static drop of 2% per rail (12.6 mV) is shared as 0.4% (2.5 mV) inside the

@@ -6,8 +6,10 @@ remove_buffers
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
-# timing-driven, at a density that leaves room for repair, hold buffers and the tree
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# timing-driven and routability-driven; the slice routes on four layers only, and at a target density
+# of 0.60 its cells crowded the pin edge and the centre while the corners stayed empty, and global
+# routing overflowed there
+global_placement -timing_driven -routability_driven -density $::env(FLOW_DENSITY) -pad_left 1 -pad_right 1
 
 # new buffers join the supplies
 global_connect

@@ -53,3 +53,18 @@ if {[ord::get_db_block] ne "NULL" && [llength [[ord::get_db_block] getTrackGrids
 if {[info exists ::env(FLOW_SDC)] && [ord::get_db_block] ne "NULL"} {
   read_sdc $::env(FLOW_SDC)
 }
+
+# fill every empty site, decoupling capacitance first
+set fill_cells {}
+foreach size {10 6 4 2 1} {
+  lappend fill_cells DECAPx${size}_ASAP7_75t_L
+}
+lappend fill_cells FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# extracted parasitics for every corner, since the kit has one set of rules
+proc read_parasitics {spef} {
+  foreach corner $::env(FLOW_CORNERS) {
+    set corner_args [expr {[llength $::env(FLOW_CORNERS)] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$corner_args $spef
+  }
+}

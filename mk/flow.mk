@@ -5,12 +5,16 @@ FLOW_LIB_DIR := build/flow/liberty
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMP := python3 flow/stamp.py
 FLOW_OPENROAD := openroad -no_init -threads 4 -exit
-FLOW_RTL ?= rtl/arn_pkg.sv $(filter-out rtl/arn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON := flow/open.tcl
 
 # levels
 arn_slice_FLOORPLAN := flow/floorplan_slice.tcl
 arn_slice_PDN := flow/pdn_slice.tcl
+arn_slice_CTS := flow/cts.tcl
+arn_slice_DENSITY := 0.45
+arn_slice_STITCH_INPUTS :=
+arn_slice_CTS_ENV :=
+arn_slice_CTS_WORDS :=
 arn_slice_BLACKBOX :=
 arn_slice_KEEP_COST := 2000
 arn_slice_TOP_LAYER := M5
@@ -18,18 +22,39 @@ arn_slice_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM
 arn_slice_MACRO_LIBS_SLOW := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 arn_slice_MACRO_LIBS_FAST := $(arn_slice_MACRO_LIBS_SLOW)
 arn_slice_MACRO_LIBS_TYPICAL := $(arn_slice_MACRO_LIBS_SLOW)
+arn_slice_PLACE_LIBS_SLOW := $(arn_slice_MACRO_LIBS_SLOW)
+arn_slice_PLACE_LIBS_FAST := $(arn_slice_MACRO_LIBS_FAST)
 arn_slice_VIEWS := $(FLOW_BUILD)/arn_slice/views/arn_slice.lef $(FLOW_BUILD)/arn_slice/views/arn_slice_slow.lib \
   $(FLOW_BUILD)/arn_slice/views/arn_slice_typical.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_fast.lib
 
 leoben_arn_FLOORPLAN := flow/floorplan_top.tcl
 leoben_arn_PDN := flow/pdn_top.tcl
+leoben_arn_CTS := flow/cts_top.tcl
+# the top's flops are targeted at the slice flops' arrival: trunk plus the slice tree's mean insertion
+leoben_arn_CTS_ENV = FLOW_SLICE_LATENCY_PS=$(file <$(FLOW_BUILD)/arn_slice/5_1_cts_latency.txt)
+leoben_arn_CTS_WORDS = $(file <$(FLOW_BUILD)/arn_slice/5_1_cts_latency.txt)
+leoben_arn_DENSITY := 0.60
+# the top's chains pass through the slice chains, in the order that the slice stage wrote
+leoben_arn_STITCH_INPUTS := $(FLOW_BUILD)/arn_slice/scan_chains.txt
 leoben_arn_BLACKBOX := arn_slice
 leoben_arn_KEEP_COST := 2000
 leoben_arn_TOP_LAYER := M7
-leoben_arn_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_BUILD)/arn_slice/views/arn_slice.lef
+leoben_arn_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_BUILD)/arn_slice/early/arn_slice.lef
 leoben_arn_MACRO_LIBS_SLOW := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_slow.lib
 leoben_arn_MACRO_LIBS_FAST := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_fast.lib
 leoben_arn_MACRO_LIBS_TYPICAL := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_typical.lib
+# the top is built up to detailed routing against the slice as its clock tree left it, and its routed
+# database is mended against the routed slice; the abstract is the same for both, which the views
+# target checks
+leoben_arn_PLACE_LIBS_SLOW := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/early/arn_slice_slow.lib
+leoben_arn_PLACE_LIBS_FAST := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/early/arn_slice_fast.lib
+
+FLOW_ROUTE_THREADS := 8
+FLOW_PYTHON := $(or $(PYTHON_EXE),python3)
+FLOW_CELL_LEFS := $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_CELL_GDS := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+arn_slice_MACRO_GDS :=
+leoben_arn_MACRO_GDS := $(FLOW_BUILD)/arn_slice/6_final.gds
 
 # memories as black boxes in synthesis; the top reads both, since the RTL of the slice names both
 FLOW_SYNTH_LIBS := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
@@ -55,20 +80,27 @@ $(1)_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=$(1) FLOW_OUT=$$($(1)_DIR) FLOW_LI
   FLOW_MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" FLOW_MACRO_LIBS_TYPICAL="$$($(1)_MACRO_LIBS_TYPICAL)" \
   FLOW_TOP_LAYER=$$($(1)_TOP_LAYER)
 $(1)_SDC := constraints/$(1).func.sdc
+$(1)_PLACE_ENV = FLOW_MACRO_LIBS_SLOW="$$($(1)_PLACE_LIBS_SLOW)" FLOW_MACRO_LIBS_FAST="$$($(1)_PLACE_LIBS_FAST)"
+$(1)_RTL := $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-gds
 $(2)-synth: $$($(1)_DIR)/1_synth.odb
 $(2)-floorplan: $$($(1)_DIR)/2_scan.odb
 $(2)-pdn: $$($(1)_DIR)/3_pdn.odb
 $(2)-global: $$($(1)_DIR)/4_1_global.odb
 $(2)-place: $$($(1)_DIR)/4_place.odb
+$(2)-cts: $$($(1)_DIR)/5_1_cts.odb
+$(2)-grt: $$($(1)_DIR)/5_2_grt.odb
+$(2)-route: $$($(1)_DIR)/5_3_route.odb
+$(2)-final: $$($(1)_DIR)/6_final.odb
+$(2)-gds: $$($(1)_DIR)/6_final.gds
 
 $$($(1)_DIR)/synth.hash: $(FLOW_LIB_DIR)/libs.done FORCE
-	$(FLOW_STAMP) $$@ flow/synth.tcl flow/abc_speed.script $(FLOW_RTL) $(FLOW_SYNTH_LIBS) \
-	  -- $(FLOW_RTL) $$($(1)_BLACKBOX) $$($(1)_KEEP_COST)
+	$(FLOW_STAMP) $$@ flow/synth.tcl flow/abc_speed.script $$($(1)_RTL) $(FLOW_SYNTH_LIBS) \
+	  -- $$($(1)_RTL) $$($(1)_BLACKBOX) $$($(1)_KEEP_COST)
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.hash
 	mkdir -p $$($(1)_DIR)/logs
-	$$($(1)_ENV) FLOW_RTL="$(FLOW_RTL)" FLOW_BLACKBOX="$$($(1)_BLACKBOX)" FLOW_KEEP_COST=$$($(1)_KEEP_COST) \
+	$$($(1)_ENV) FLOW_RTL="$$($(1)_RTL)" FLOW_BLACKBOX="$$($(1)_BLACKBOX)" FLOW_KEEP_COST=$$($(1)_KEEP_COST) \
 	  FLOW_MACRO_LIBS="$(FLOW_SYNTH_LIBS)" \
 	  FLOW_PERIOD_PS=1000 yosys -q -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl
 	python3 flow/vt_mix.py $$@ | tee $$($(1)_DIR)/vt_mix.txt
@@ -76,41 +108,98 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.hash
 $$($(1)_DIR)/1_link.hash: $$($(1)_DIR)/1_synth.v $$($(1)_MACRO_LEFS) FORCE
 	$(FLOW_STAMP) $$@ flow/link.tcl $(FLOW_COMMON) $$($(1)_DIR)/1_synth.v $$($(1)_MACRO_LEFS)
 $$($(1)_DIR)/1_synth.odb: $$($(1)_DIR)/1_link.hash
-	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_NETLIST=$$($(1)_DIR)/1_synth.v \
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS=slow FLOW_NETLIST=$$($(1)_DIR)/1_synth.v \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/1_link.log flow/link.tcl
 
 $$($(1)_DIR)/2_floorplan.hash: $$($(1)_DIR)/1_synth.odb FORCE
 	$(FLOW_STAMP) $$@ $$($(1)_FLOORPLAN) flow/query.tcl $(FLOW_COMMON) $$<
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.hash
-	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/1_synth.odb \
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/1_synth.odb \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/2_floorplan.log $$($(1)_FLOORPLAN)
 
 $$($(1)_DIR)/2_scan.hash: $$($(1)_DIR)/2_floorplan.odb FORCE
 	$(FLOW_STAMP) $$@ flow/scan_swap.tcl $(FLOW_COMMON) $$<
 $$($(1)_DIR)/2_scan.odb: $$($(1)_DIR)/2_scan.hash
-	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/2_floorplan.odb \
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/2_floorplan.odb \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/2_scan.log flow/scan_swap.tcl
 
 $$($(1)_DIR)/3_pdn.hash: $$($(1)_DIR)/2_scan.odb FORCE
 	$(FLOW_STAMP) $$@ $$($(1)_PDN) $(FLOW_COMMON) $$<
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.hash
-	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/2_scan.odb \
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/2_scan.odb \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/3_pdn.log $$($(1)_PDN)
 
-$$($(1)_DIR)/4_1_global.hash: $$($(1)_DIR)/3_pdn.odb $$($(1)_MACRO_LIBS_SLOW) FORCE
-	$(FLOW_STAMP) $$@ flow/global_place.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW)
+$$($(1)_DIR)/4_1_global.hash: $$($(1)_DIR)/3_pdn.odb $$($(1)_PLACE_LIBS_SLOW) FORCE
+	$(FLOW_STAMP) $$@ flow/global_place.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_PLACE_LIBS_SLOW) -- $$($(1)_DENSITY)
 $$($(1)_DIR)/4_1_global.odb: $$($(1)_DIR)/4_1_global.hash
-	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/3_pdn.odb FLOW_SDC=$$($(1)_SDC) \
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_DENSITY=$$($(1)_DENSITY) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/3_pdn.odb FLOW_SDC=$$($(1)_SDC) \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/4_1_global.log flow/global_place.tcl
 
-$$($(1)_DIR)/4_place.hash: $$($(1)_DIR)/4_1_global.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
-	$(FLOW_STAMP) $$@ flow/place.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST)
+$$($(1)_DIR)/4_2_stitch.hash: $$($(1)_DIR)/4_1_global.odb $$($(1)_STITCH_INPUTS) FORCE
+	$(FLOW_STAMP) $$@ flow/scan_stitch.tcl $(FLOW_COMMON) $$< $$($(1)_STITCH_INPUTS)
+$$($(1)_DIR)/4_2_stitch.odb $$($(1)_DIR)/scan_chains.txt &: $$($(1)_DIR)/4_2_stitch.hash
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/4_1_global.odb \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/4_2_stitch.log flow/scan_stitch.tcl
+
+$$($(1)_DIR)/4_place.hash: $$($(1)_DIR)/4_2_stitch.odb $$($(1)_PLACE_LIBS_SLOW) $$($(1)_PLACE_LIBS_FAST) FORCE
+	$(FLOW_STAMP) $$@ flow/place.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_PLACE_LIBS_SLOW) $$($(1)_PLACE_LIBS_FAST)
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.hash
-	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/4_1_global.odb FLOW_SDC=$$($(1)_SDC) \
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/4_2_stitch.odb FLOW_SDC=$$($(1)_SDC) \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/4_place.log flow/place.tcl
 	python3 flow/vt_mix.py $$($(1)_DIR)/4_place.v | tee $$($(1)_DIR)/4_place_vt.txt
 	python3 flow/layout_png.py --def $$($(1)_DIR)/4_place.def --out $$($(1)_DIR)/4_place.png \
 	  --lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $$($(1)_MACRO_LEFS)
+
+$$($(1)_DIR)/5_1_cts.hash: $$($(1)_DIR)/4_place.odb $$($(1)_PLACE_LIBS_SLOW) $$($(1)_PLACE_LIBS_FAST) FORCE
+	$(FLOW_STAMP) $$@ $$($(1)_CTS) $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_PLACE_LIBS_SLOW) $$($(1)_PLACE_LIBS_FAST) \
+	  -- $$($(1)_CTS_WORDS)
+$$($(1)_DIR)/5_1_cts.odb: $$($(1)_DIR)/5_1_cts.hash
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) $$($(1)_CTS_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/4_place.odb FLOW_SDC=$$($(1)_SDC) \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_1_cts.log $$($(1)_CTS)
+
+$$($(1)_DIR)/5_2_grt.hash: $$($(1)_DIR)/5_1_cts.odb FORCE
+	$(FLOW_STAMP) $$@ flow/global_route.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
+$$($(1)_DIR)/5_2_grt.odb: $$($(1)_DIR)/5_2_grt.hash
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_1_cts.odb FLOW_SDC=$$($(1)_SDC) \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_2_grt.log flow/global_route.tcl
+
+# detailed routing repeats exactly only at one thread count, so it is pinned
+$$($(1)_DIR)/5_3_route.hash: $$($(1)_DIR)/5_2_grt.odb FORCE
+	$(FLOW_STAMP) $$@ flow/route.tcl $(FLOW_COMMON) $$< $$($(1)_DIR)/5_2_route.guide -- $(FLOW_ROUTE_THREADS)
+$$($(1)_DIR)/5_3_route.odb: $$($(1)_DIR)/5_3_route.hash
+	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_2_grt.odb FLOW_GUIDES=$$($(1)_DIR)/5_2_route.guide \
+	  FLOW_THREADS=$(FLOW_ROUTE_THREADS) $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_3_route.log flow/route.tcl
+
+# the last violations are mended on the routed database, timed with its extracted parasitics and, at
+# the top, with the routed slice
+$$($(1)_DIR)/5_4_eco.hash: $$($(1)_DIR)/5_3_route.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
+	$(FLOW_STAMP) $$@ flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
+	  $$($(1)_MACRO_LIBS_FAST) -- $(FLOW_ROUTE_THREADS)
+$$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
+	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_extract.log flow/extract.tcl
+	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SDC=$$($(1)_SDC) \
+	  FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef FLOW_THREADS=$(FLOW_ROUTE_THREADS) \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_eco.log flow/eco.tcl
+
+$$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_4_eco.odb FORCE
+	$(FLOW_STAMP) $$@ flow/final.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.hash
+	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_4_eco.odb FLOW_SDC=$$($(1)_SDC) \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/6_final.log flow/final.tcl
+	python3 flow/vt_mix.py $$($(1)_DIR)/6_final.v | tee $$($(1)_DIR)/6_final_vt.txt
+	python3 flow/layout_png.py --def $$($(1)_DIR)/6_final.def --out $$($(1)_DIR)/6_final.png \
+	  --lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $$($(1)_MACRO_LEFS)
+
+# stream out with KLayout; the kit ships no layout for its memories, so they stay empty cells
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb $$($(1)_MACRO_GDS)
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $$($(1)_DIR)/klayout.lyt --reference-dir $$($(1)_DIR) \
+	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $$($(1)_MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$($(1)_DIR)/6_final.def \
+	  -rd in_files="$(FLOW_CELL_GDS) $$($(1)_MACRO_GDS)" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $$($(1)_DIR)/logs/6_gds.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/6_gds.log; exit 1)
 endef
 
 $(eval $(call flow_level,arn_slice,slice))
@@ -120,17 +209,32 @@ $(eval $(call flow_level,leoben_arn,top))
 synth: slice-synth top-synth
 place: slice-place top-place
 
-# abstract and timing models of the placed slice for the top
+# abstract and timing models of the slice after its clock tree, for the top's floorplan and placement
+arn_slice_EARLY := $(foreach corner,slow typical fast,$(FLOW_BUILD)/arn_slice/early/arn_slice_$(corner).lib) \
+  $(FLOW_BUILD)/arn_slice/early/arn_slice.lef
+$(arn_slice_DIR)/early.hash: $(arn_slice_DIR)/5_1_cts.odb FORCE
+	$(FLOW_STAMP) $@ flow/views.tcl $(FLOW_COMMON) $< $(arn_slice_SDC) $(arn_slice_MACRO_LIBS_SLOW)
+$(arn_slice_EARLY) &: $(arn_slice_DIR)/early.hash
+	mkdir -p $(arn_slice_DIR)/early
+	for corner in slow typical fast; do \
+	  $(arn_slice_ENV) FLOW_VIEWS=$(arn_slice_DIR)/early FLOW_CORNERS=$$corner FLOW_INPUT_DB=$(arn_slice_DIR)/5_1_cts.odb \
+	    FLOW_SDC=$(arn_slice_SDC) $(FLOW_OPENROAD) -log $(arn_slice_DIR)/logs/5_1_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+# abstract and timing models of the routed slice for the top, each corner in a session of its own
 .PHONY: slice-views
 slice-views: $(arn_slice_VIEWS)
-$(arn_slice_DIR)/views.hash: $(arn_slice_DIR)/4_place.odb FORCE
-	$(FLOW_STAMP) $@ flow/views.tcl $(FLOW_COMMON) $< $(arn_slice_SDC) $(arn_slice_MACRO_LIBS_SLOW)
+$(arn_slice_DIR)/views.hash: $(arn_slice_DIR)/6_final.odb FORCE
+	$(FLOW_STAMP) $@ flow/views.tcl $(FLOW_COMMON) $< $(arn_slice_DIR)/6_final.spef $(arn_slice_SDC) $(arn_slice_MACRO_LIBS_SLOW)
 $(arn_slice_VIEWS) &: $(arn_slice_DIR)/views.hash
 	mkdir -p $(arn_slice_DIR)/views
 	for corner in slow typical fast; do \
-	  $(arn_slice_ENV) FLOW_VIEWS=$(arn_slice_DIR)/views FLOW_CORNERS=$$corner FLOW_INPUT_DB=$(arn_slice_DIR)/4_place.odb FLOW_SDC=$(arn_slice_SDC) \
-	    $(FLOW_OPENROAD) -log $(arn_slice_DIR)/logs/5_views_$$corner.log flow/views.tcl || exit 1; \
+	  $(arn_slice_ENV) FLOW_VIEWS=$(arn_slice_DIR)/views FLOW_CORNERS=$$corner FLOW_INPUT_DB=$(arn_slice_DIR)/6_final.odb \
+	    FLOW_SPEF=$(arn_slice_DIR)/6_final.spef FLOW_SDC=$(arn_slice_SDC) \
+	    $(FLOW_OPENROAD) -log $(arn_slice_DIR)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	cmp $(arn_slice_DIR)/views/arn_slice.lef $(arn_slice_DIR)/early/arn_slice.lef || \
+	  { echo "the routed slice's abstract differs from the one the top was placed with"; exit 1; }
 
 # checks that CI runs on the slice: constraints, macros and supplies after global placement, and the
 # placed design against the floorplan and scan targets; both run, and either fails the target

@@ -14,9 +14,9 @@ VERTICAL = {'M1', 'M3', 'M5', 'M7', 'M9'}
 
 TARGETS = {
     'arn_slice': {
-        'die': (218.16, 117.18),
+        'die': (208.656, 117.18),
         'utilization_pct': 54.0,
-        'growth_to_route': 0.16,
+        'growth_to_route': 0.07,
         'top_layer': 'M5',
         'supply_layers': ('M1', 'M5'),
         'supply_pin_layer': 'M5',
@@ -25,7 +25,7 @@ TARGETS = {
         'pin_room_um': 8.0,
     },
     'leoben_arn': {
-        'die': (568.35, 299.7),
+        'die': (549.342, 299.7),
         'utilization_pct': None,
         'growth_to_route': None,
         'top_layer': 'M7',
@@ -264,8 +264,8 @@ def check(args):
             if boxes[name][1] - core[1] > 1.0:
                 failures.append(f'row-buffer memory {name} is not on the south edge')
         mirrored = [DEF_NAMES.get(macros[name][4]) for name in rams]
-        if mirrored != ['R0', 'MY', 'R0', 'MY']:
-            failures.append(f'row-buffer memories are {mirrored} from west to east, planned two mirrored pairs')
+        if mirrored != ['MY', 'MY', 'R0', 'R0']:
+            failures.append(f'row-buffer memories are {mirrored} from west to east, planned two at each end facing the middle')
     else:
         slices = {name: boxes[name] for name, component in macros.items() if component[0] == 'arn_slice'}
         if len(slices) == 4:
@@ -340,17 +340,34 @@ def check(args):
     scan_inputs = sorted(name for name in design['pins'] if re.fullmatch(r'scan_in(\[\d+\])?', name))
     drivers = {}
     sinks = {}
+    # buffers that repair put on a scan path: output net -> input net
+    through = {}
+    buffer_inputs = {}
     for net, connections in design['nets'].items():
         for instance, pin in connections:
+            master = design['components'].get(instance, ('',))[0]
             if instance == 'PIN':
                 if pin in scan_inputs:
                     drivers[net] = ('PIN', pin)
-            elif pin == 'QN' and design['components'].get(instance, ('',))[0].startswith('SDFH'):
+            elif pin == 'QN' and master.startswith('SDFH'):
                 drivers[net] = (instance, pin)
             elif pin == 'SI':
                 sinks[instance] = net
             elif pin == 'D':
                 sinks.setdefault(instance + '/D', net)
+            elif re.match(r'(BUF|HB)', master):
+                if pin == 'A':
+                    buffer_inputs[instance] = net
+                elif pin == 'Y':
+                    through[net] = instance
+    for net, instance in through.items():
+        source = net
+        for _ in range(64):
+            if source in drivers or source not in through or through[source] not in buffer_inputs:
+                break
+            source = buffer_inputs[through[source]]
+        if source in drivers:
+            drivers[net] = drivers[source]
     # a flop that shifts into itself, or from its own D net, is not on a chain yet
     stitched = [flop for flop in flops if flop in sinks and sinks[flop] in drivers
                 and drivers[sinks[flop]][0] != flop and sinks[flop] != sinks.get(flop + '/D')]

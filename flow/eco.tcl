@@ -1,0 +1,72 @@
+source [file dirname [info script]]/open.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set top_layer $::env(FLOW_TOP_LAYER)
+
+# timing from the routed wires, extracted in a session of their own
+read_parasitics $::env(FLOW_SPEF)
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "routed: setup [format %.2f [sta::time_sta_ui $setup_slack]] ps, hold [format %.2f [sta::time_sta_ui $hold_slack]] ps, $electrical electrical violations"
+
+# nothing to mend: the routed database goes on as it is
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  write_db $out/5_4_eco.odb
+  exit
+}
+
+# cells before the change, so that only the nets of new, resized or moved cells are routed again
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 5
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+# unchanged cells stay where they are while the new ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $fill_cells
+
+set changed {}
+foreach inst [$block getInsts] {
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+puts "nets to route again: [dict size $changed]"
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set_thread_count $::env(FLOW_THREADS)
+detailed_route -output_drc $out/5_4_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+global_connect
+write_db $out/5_4_eco.odb

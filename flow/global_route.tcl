@@ -1,0 +1,49 @@
+source [file dirname [info script]]/open.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# routing resources: the lower layers carry most pin access, so they keep more spare tracks; with 0.45
+# on M2 the slice's first route ended with 54 overflows after 100 iterations
+set top_layer $::env(FLOW_TOP_LAYER)
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.15
+set_macro_extension 2
+
+global_route -congestion_iterations 100 -congestion_report_file $out/5_2_congestion.rpt -verbose
+
+# repair with the routed wire lengths, then route what repair changed
+estimate_parasitics -global_routing
+report_wns -max
+report_tns -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_2_congestion_repair.rpt
+
+# fill and decoupling cells before detailed routing, so that the router sees their shapes
+filler_placement $fill_cells
+check_placement -verbose
+
+# timing at both corners
+estimate_parasitics -global_routing
+report_tns -max
+report_wns -max
+report_worst_slack -min
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $out/5_2_grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $out/5_2_grt_hold.rpt
+report_design_area
+
+global_connect
+write_guides $out/5_2_route.guide
+write_db $out/5_2_grt.odb
