@@ -52,3 +52,16 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# negative operands of the accumulator's adder
+[[coverage.exclude]]
+module = "arn_fp_add"
+text = ["end else if (negative_inf) begin", "assign term[k] = negative_1[k] ?", "assign magnitude = total[TOTAL] ?",
+        "assign shift_left = total[TOTAL] ?"]
+reason = """arn_fp_add is instanced only in arn_slice_acc, where one operand is +0 or a partial (an earlier sum of \
+this adder) and the other is an arn_fp_square result. The squarer clears the sign bit of every result (+0, a \
+positive number, +inf or the positive quiet NaN), so by induction both operands are non-negative: no operand is \
+-inf, no term is negated, and the sum of two non-negative terms never sets the sign bit of the total. No input \
+reaches these arms. A partial register holds its power-up value only until the first row overwrites it, and a sum \
+formed in a cycle without a valid square is never used. Each text also takes the other arm of its line, \
+which every run covers."""

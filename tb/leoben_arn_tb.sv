@@ -29,6 +29,24 @@ module leoben_arn_tb;
   localparam int HOLD_CORE_RELEASE = 1;
   localparam int HOLD_AXI_RELEASE = 2;
 
+  // rows that the bench appends to a case, with their expected results from the numeric
+  // rules (each figure below was also run through the reference model):
+  // ROW_ROUND_CARRY, every partial takes 0x3f7ffffe + 0x33f20000, which rounds up to 1.0
+  // ROW_ADD_OVERFLOW, every partial passes the largest finite value through two finite
+  //   squares of 0x7f100000
+  // ROW_SQUARE_OVERFLOW, one element of 2^70 squares to infinity, the others are zero
+  // ROW_CARRY_CHAIN, every partial takes 0x3f7fffc0 + 0x36800000, whose carry runs
+  //   through the whole significand to give 1.0 exactly
+  // ROW_SCALE_EDGE, 64 elements of 201 x 2^-9 give T = 0x411dd100 exactly in any order;
+  //   with one peer word of 0x460b663c and six of zero, S = 0x460b8db0 and c = 0x3f752c93,
+  //   and the exact product y c lies less than 2^-22 below a rounding point, so
+  //   mul3(y, c, 1.0) = 0x3ec0 changes with one unit more in c or in y c
+  localparam int ROW_ROUND_CARRY = 0;
+  localparam int ROW_ADD_OVERFLOW = 1;
+  localparam int ROW_SQUARE_OVERFLOW = 2;
+  localparam int ROW_CARRY_CHAIN = 3;
+  localparam int ROW_SCALE_EDGE = 4;
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -1785,6 +1803,7 @@ module leoben_arn_tb;
 
   task automatic run_special_values();
     logic [31:0] value;
+    int added;
     start_up();
     configure(0);
     lnk_gap = 10;
@@ -1808,6 +1827,184 @@ module leoben_arn_tb;
       run_segment(index);
     end
     quiet_check(0, 0);
+
+    // an infinite EPSILON gives a zero scale, so these rows check the accumulator at the
+    // write-back and on st_out, and the egress holds only +0 and 0 x inf
+    write_register(REG_EPSILON, FP32_INF);
+    expect_register(REG_EPSILON, FP32_INF);
+    append_rows(ROW_ROUND_CARRY, 4, FP32_INF, 1'b0, added);
+    run_segment(added);
+    quiet_check(0, 0);
+
+    // a row whose egress shows the last unit of its scale, under a fresh gamma load of 1.0
+    write_register(REG_EPSILON, 32'h0);
+    append_rows(ROW_SCALE_EDGE, 1, 32'h0, 1'b1, added);
+    run_segment(added);
+    quiet_check(0, 0);
+  endtask
+
+  function automatic logic [63:0] appended_element(input int kind, input int beat, input int position);
+    logic [15:0] peer;
+    logic [15:0] part;
+    logic [15:0] res;
+    logic [15:0] written;
+    peer = 16'h0000;
+    part = 16'h0000;
+    res = 16'h0000;
+    written = 16'h0000;
+    if (kind == ROW_ROUND_CARRY && beat < LANES) begin
+      peer = 16'h3f80;
+      part = 16'hb380;
+      written = 16'h3f80;
+    end else if (kind == ROW_ROUND_CARRY && beat < 2 * LANES) begin
+      res = 16'h39b0;
+      written = 16'h39b0;
+    end else if (kind == ROW_ADD_OVERFLOW) begin
+      peer = 16'h5f40;
+      written = 16'h5f40;
+    end else if (kind == ROW_SQUARE_OVERFLOW && beat == 56 && position == 4) begin
+      part = 16'h6280;
+      written = 16'h6280;
+    end else if (kind == ROW_CARRY_CHAIN && beat < LANES) begin
+      peer = 16'h3f80;
+      part = 16'hb600;
+      written = 16'h3f80;
+    end else if (kind == ROW_CARRY_CHAIN && beat < 2 * LANES) begin
+      res = 16'h3b00;
+      written = 16'h3b00;
+    end else if (kind == ROW_SCALE_EDGE && beat >= 8 && beat < 12) begin
+      peer = 16'h3ec9;
+      written = 16'h3ec9;
+    end
+    return {written, res, part, peer};
+  endfunction
+
+  function automatic logic [31:0] appended_statistic(input int kind);
+    case (kind)
+      ROW_ROUND_CARRY, ROW_CARRY_CHAIN: return {1'b0, 8'(127 + $clog2(16 * LANES)), 23'd0};
+      ROW_SCALE_EDGE: return 32'h411d_d100;
+      default: return FP32_INF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] appended_peer(input int kind, input int source, input int rank);
+    if (kind == ROW_SCALE_EDGE) begin
+      return source == 0 ? 32'h460b_663c : 32'h0;
+    end
+    return 32'h4000_0000 | 32'(rank << 20);
+  endfunction
+
+  task automatic append_rows(input int first_kind, input int count, input logic [31:0] epsilon,
+                             input bit load_gamma, output int index);
+    int last_row;
+    int row_end;
+    int item_end;
+    int item;
+    int reply_end;
+    int set_free;
+    int load;
+    int top_load;
+    int kind;
+    int beat;
+    int set_index;
+    int source;
+    logic [15:0] number;
+    logic [15:0] gamma;
+    logic [63:0] element;
+    logic [15:0] normalized;
+    logic [255:0] record;
+
+    index = 0;
+    while (index < MAX_SEGMENTS && test_segments[index][31:16] != 0) begin
+      index++;
+    end
+    if (index == 0 || index == MAX_SEGMENTS) begin
+      stop_bench("no room for the appended rows");
+    end
+    record = test_segments[index - 1];
+    row_end = int'(record[15:0]) + int'(record[31:16]);
+    item_end = int'(record[47:32]) + int'(record[63:48]);
+    reply_end = int'(record[79:64]) + int'(record[95:80]);
+    last_row = row_end - 1;
+
+    // free set rows, and the gamma load the rows take
+    set_free = 0;
+    for (int row_index = 0; row_index < row_end; row_index++) begin
+      if (set_row(row_index) >= set_free) begin
+        set_free = set_row(row_index) + 1;
+      end
+    end
+    load = -1;
+    top_load = -1;
+    for (int stream_item = 0; stream_item < item_end; stream_item++) begin
+      if (test_stream[stream_item][31] && test_stream[stream_item][5:0] == 6'd63) begin
+        load = int'(test_stream[stream_item][30:6]);
+      end
+      if (test_stream[stream_item][31] && int'(test_stream[stream_item][30:6]) > top_load) begin
+        top_load = int'(test_stream[stream_item][30:6]);
+      end
+    end
+    if (load < 0 || (load_gamma && top_load + 1 >= MAX_LOADS) || set_free + count > MAX_SET_ROWS
+        || row_end + count > MAX_ROWS || reply_end + count * (RANKS - 1) > MAX_REPLIES
+        || item_end + (count + 1) * BEATS > MAX_ITEMS) begin
+      stop_bench("no room for the appended rows");
+    end
+
+    // a load of gamma 1.0 ahead of the rows
+    item = item_end;
+    if (load_gamma) begin
+      load = top_load + 1;
+      for (int stream_item = item_end; stream_item < item_end + BEATS; stream_item++) begin
+        beat = stream_item - item_end;
+        set_gamma[load * BEATS + beat] = {16{16'h3f80}};
+        test_stream[stream_item] = {1'b1, 25'(load), 6'(beat)};
+      end
+      item = item_end + BEATS;
+    end
+
+    // loop bounds follow the case, so the simulator does not unroll them
+    for (int row = row_end; row < row_end + count; row++) begin
+      kind = first_kind + row - row_end;
+      set_index = set_free + row - row_end;
+      number = row_number(last_row) + 16'(row - last_row);
+      test_rows[row] = {32'd0, number, 16'(set_index)};
+      set_statistic[set_index] = appended_statistic(kind);
+      for (int word = row * BEATS; word < (row + 1) * BEATS; word++) begin
+        beat = word - row * BEATS;
+        test_headers[word] = {10'd0, 6'(beat), number};
+        test_stream[item] = 32'(row << 6) | 32'(beat);
+        item++;
+        for (int position = 0; position < 16; position++) begin
+          element = appended_element(kind, beat, position);
+          set_input[(set_index * BEATS + beat) * 3][16 * position +: 16] = element[15:0];
+          set_input[(set_index * BEATS + beat) * 3 + 1][16 * position +: 16] = element[31:16];
+          set_input[(set_index * BEATS + beat) * 3 + 2][16 * position +: 16] = element[47:32];
+          set_writeback[set_index * BEATS + beat][16 * position +: 16] = element[63:48];
+          gamma = set_gamma[load * BEATS + beat][16 * position +: 16];
+          if (kind == ROW_SCALE_EDGE) begin
+            normalized = element[63:48] != 16'h0000 ? 16'h3ec0 : 16'h0000;
+          end else begin
+            normalized = gamma[14:7] == 8'hff ? BF16_QNAN : 16'h0000;
+          end
+          set_egress[set_index * BEATS + beat][16 * position +: 16] = normalized;
+        end
+      end
+
+      // peer words, due from the row's first beat
+      source = 0;
+      for (int rank = 0; rank < RANKS; rank++) begin
+        if (3'(rank) != record[98:96]) begin
+          test_replies[reply_end + (row - row_end) * (RANKS - 1) + source] =
+            {24'(40 + 3 * source), 16'(row), 1'b0, 1'b0, 1'b0, 1'b1, 4'(AT_FIRST_BEAT), 16'(row),
+             13'd0, 3'(rank), number, appended_peer(kind, source, rank)};
+          source++;
+        end
+      end
+    end
+
+    test_segments[index] = {80'd0, 8'd0, 8'd0, epsilon, 29'd0, record[98:96],
+                            16'(count * (RANKS - 1)), 16'(reply_end), 16'(item - item_end), 16'(item_end),
+                            16'(count), 16'(row_end)};
   endtask
 
   task automatic run_core_reset();
@@ -1913,6 +2110,19 @@ module leoben_arn_tb;
     expect_register(12'h014, 32'h0, 32'hffff_ffff, SLVERR);
     expect_register(REG_LAYER, layer_word());
     expect_register(REG_STATUS, status_word(0, 1, 0, 0, 0), 32'hffff_0020);
+
+    // a slow master holds B and R, and a RANK write without its low byte keeps RANK
+    bready_percent = 30;
+    rready_percent = 30;
+    write_register(REG_RANK, {29'h1fff_ffff, ~model_rank}, 4'b1110);
+    expect_register(REG_RANK, {29'd0, model_rank});
+    write_register(REG_EPSILON, {1'b0, model_epsilon}, 4'b0001, 1);
+    write_register(REG_LAYER, 32'h0, 4'hf, 2, SLVERR);
+    expect_register(REG_EPSILON, {1'b0, model_epsilon});
+    expect_register(12'h010, 32'h0, 32'hffff_ffff, SLVERR);
+    expect_register(REG_STATUS, status_word(0, 1, 0, 0, 0), 32'hffff_0020);
+    bready_percent = 100;
+    rready_percent = 100;
     wait_segment();
     quiet_check(0, 0);
     check_intervals(row_first + 1, row_first + row_count - 1, "across the AXI reset");
