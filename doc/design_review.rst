@@ -190,5 +190,9 @@ section Model check.
        placement density was lowered from 0.60 to 0.45.
      - slice global route (runs, slice routing)
 
-The runs for R4, R5, R6 and R9 need the placed and routed design and have not
-been made yet.
+The scan shift simulation of R9 has flushed every chain of both levels on
+netlists stitched by the flow, before routing. For R6 the slice outline is
+sized from the growth measured through its clock tree; its routed utilization
+is still to be read. The top's trunk of R5 is built (227 ps to the slice clock
+pins), but skew across both levels waits for the flat timing of the routed
+design, and the static IR drop of R4 waits for the routed levels.

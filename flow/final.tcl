@@ -1,4 +1,5 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/fill.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/fill.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
@@ -12,21 +13,23 @@ set_macro_extension 2
 
 global_route -congestion_iterations 100 -congestion_report_file $out/5_2_congestion.rpt -verbose
 
-# repair with the routed wire lengths, then route what repair changed
+# repair with the routed wire lengths
 estimate_parasitics -global_routing
 report_wns -max
 report_tns -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_2_congestion_repair.rpt
 
 # fill and decoupling cells before detailed routing, so that the router sees their shapes
 filler_placement $fill_cells
 check_placement -verbose
+
+# the repaired design is routed afresh: the incremental route of the slice's 1,100 new and 1,000
+# resized cells ran for over 30 minutes against the 8 of a whole route
+global_route -congestion_iterations 100 -congestion_report_file $out/5_2_congestion_repair.rpt -verbose
 
 # timing at both corners
 estimate_parasitics -global_routing

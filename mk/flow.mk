@@ -158,7 +158,7 @@ $$($(1)_DIR)/5_1_cts.odb: $$($(1)_DIR)/5_1_cts.hash
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_1_cts.log $$($(1)_CTS)
 
 $$($(1)_DIR)/5_2_grt.hash: $$($(1)_DIR)/5_1_cts.odb FORCE
-	$(FLOW_STAMP) $$@ flow/global_route.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
+	$(FLOW_STAMP) $$@ flow/global_route.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
 $$($(1)_DIR)/5_2_grt.odb: $$($(1)_DIR)/5_2_grt.hash
 	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_1_cts.odb FLOW_SDC=$$($(1)_SDC) \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_2_grt.log flow/global_route.tcl
@@ -173,7 +173,7 @@ $$($(1)_DIR)/5_3_route.odb: $$($(1)_DIR)/5_3_route.hash
 # the last violations are mended on the routed database, timed with its extracted parasitics and, at
 # the top, with the routed slice
 $$($(1)_DIR)/5_4_eco.hash: $$($(1)_DIR)/5_3_route.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
-	$(FLOW_STAMP) $$@ flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
+	$(FLOW_STAMP) $$@ flow/eco.tcl flow/extract.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
 	  $$($(1)_MACRO_LIBS_FAST) -- $(FLOW_ROUTE_THREADS)
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
 	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef \
@@ -183,7 +183,7 @@ $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_eco.log flow/eco.tcl
 
 $$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_4_eco.odb FORCE
-	$(FLOW_STAMP) $$@ flow/final.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
+	$(FLOW_STAMP) $$@ flow/final.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.hash
 	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_4_eco.odb FLOW_SDC=$$($(1)_SDC) \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/6_final.log flow/final.tcl

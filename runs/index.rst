@@ -3,9 +3,10 @@ Runs
 
 Every run below was made with the project's own flow (``mk/flow.mk``) at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates, 30 ps setup and 8 ps hold
-uncertainty, scan flops swapped in and ideal clocks. No run has reached the
-clock tree yet, so hold figures are not meaningful and no routing figures
-exist. The RTL changed between most runs; each row names its state.
+uncertainty and scan flops swapped in. Runs up to placement have ideal
+clocks, so their hold figures are not meaningful; later runs have the built
+tree, and their hold figures are at the fast corner. The RTL changed between
+most runs; each row names its state.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,68 @@ exist. The RTL changed between most runs; each row names its state.
      - 8,963 (synthesis, top's own)
      - 70.3%
 
+   * - slice route 1
+     - arn_slice
+     - commit 89b66b6, pairs at a quarter and three quarters
+     - global route, stopped
+     - -0.22 after the tree
+     - not run
+     - 52,163 after 2 iterations
+     - not routed
+     - 12,864 (cells and macros)
+     - 51%
+   * - slice route 2
+     - arn_slice
+     - commit d2df455, SRAMs at the ends, row-free channels, M2 0.45
+     - global route
+     - -0.25 after the tree
+     - not run
+     - 54 after 100 iterations
+     - not routed
+     - 12,940 (cells and macros)
+     - 54%
+   * - slice route 3
+     - arn_slice
+     - outer SRAMs turned upside down
+     - global route with repair
+     - -0.25
+     - -0.2
+     - 0
+     - not routed
+     - not kept
+     - not kept
+   * - slice route 4
+     - arn_slice
+     - commit f6834de, outline 208.66 x 117.18 um, M2 0.35
+     - global route with repair
+     - -0.51
+     - -0.5
+     - 0
+     - not routed
+     - 12,856 (cells and macros, after the tree)
+     - 53%
+   * - top place 4
+     - leoben_arn
+     - commit 3fcafc5, 549.34 x 299.70 um
+     - placement with setup repair
+     - -15.65
+     - -27.8
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - top clock 1
+     - leoben_arn
+     - commit 3fcafc5, trunk and H by script
+     - clock tree with repair
+     - -250 during repair
+     - see record
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+
 The records of the runs that decided something are in this folder:
-``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``
-and ``top_final_placement.rst``, with the pictures ``arn_slice_place.png`` and
+``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
+``top_final_placement.rst`` and ``slice_routing.rst``, with the pictures ``arn_slice_place.png`` and
 ``leoben_arn_place.png``.

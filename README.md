@@ -15,57 +15,66 @@ egress SRAMs in the west column.
 
 ## Status
 
-The placement figures below come from the RTL of commit `89b66b6` and the
-floorplan scripts of commit `b2af316`; the testbench and mutant figures from
-commit `8aa7fc7`, whose RTL is the same. The design is not signed off: it has been
-taken through placement at both levels, and clock trees, routing, GDS and the
-full `signoff run` have not been made yet.
+The design is not signed off. RTL is frozen at commit `3fcafc5`; later RTL
+changes need a reason from a report, a review or a failing test. The slice
+has been taken through its clock tree and global routing on its final
+floorplan, and its detailed route, GDS and views are the next stages of the
+same flow. The top is placed on the final slice outline and its first clock
+tree misses setup. The full `signoff run` has not been made at either level.
+Figures below name the run behind them; every layout figure comes from the
+flow of commit `f6834de` and later, on the RTL of `3fcafc5`.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
-  the review table (`doc/design_review.rst`) and the integration notes.
+  the review table (`doc/design_review.rst`, R1 to R18), the integration notes
+  and the slice budget derivation (`doc/budget.rst`).
 - Two Murphi models of the statistic exchange (`make model`), with no error.
 - The bit-exact Python model, the full RTL of both levels and a self-checking
-  testbench whose twelve runs all pass, bit for bit against the model.
-- Mutants at both levels, above the bars.
-- Constraints by mode and the flow through placement for both levels on
-  their designed floorplans, at 1.0 GHz: the slice meets setup at SS and the
-  top misses it by 16.2 ps.
+  testbench whose runs all pass, bit for bit against the model.
+- Scan stitched by location (four chains a slice, nine at the top, one of
+  them for the `axi_clk` flops) and a shift simulation that flushes every
+  chain; the slice's clock tree (mean insertion 213 ps) and a global route of
+  the slice with no overflow.
+- The project's own checks (Vt mix, utilization, channels, latencies, a
+  four-state reset simulation, scan shift, flat timing with per-port slice
+  budgets, insertion and skew), each seen to fail on a bad input.
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- The top has 53,606 logic cells after synthesis, against 45,000 allowed
-  by the size check (1.5 times the ceiling of 30,000).
-- The top's last setup paths, into the LAYER counter, need a register stage.
-- Scan stitching, clock trees, hold repair, routing, GDS, IR drop, the full
-  signoff run, flat timing, the insertion and skew script, coverage and the
-  four-state reset simulation.
-- The slice is 49.9% full at placement; the 54% target is judged on the
-  routed slice.
+- The slice's detailed route, ECO, GDS and views, and its full signoff run.
+- The top's clock tree: the first run of the trunk and H script left setup
+  at -250 ps on clock-gate enables in the ingress skids; routing and GDS of the
+  top follow it.
+- Flat timing of the assembled design and the rebudget of the slice
+  constraints, which need both routed levels.
+- The top has about 53,400 logic cells after synthesis, against 45,000
+  allowed by the size check (1.5 times the ceiling of 30,000).
+- Mutants at the top: 25 of 30 with the frozen RTL, against 26; the survivor
+  needs a better test.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice WNS +4.66 ps, top WNS -16.24 ps (TNS -85.3 ps) at placement, ideal clocks | `runs/slice_final_placement.rst`, `runs/top_final_placement.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice WNS -0.51 ps after global routing and repair; top WNS -15.65 ps at placement, -250 ps after its first clock tree | `runs/slice_routing.rst`, `runs/index.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
 | row interval | at most 128 cycles | 128 | bench, workload run |
 | statistic latency | at most 24 cycles | 23 | bench, workload run |
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
-| slice size | about 26,000 cells | 45,689 cells, 5,911 um2 after synthesis | `doc/plan.rst`, Sizing of LANES |
-| top size | about 15,000 cells, ceiling 30,000 | 53,606 logic cells after synthesis | open |
-| SLVT share | at most 25% of cells | slice 0.1%, top 0.4% at placement | placement runs |
-| slice utilization | 54% | 49.9% at placement, about 54% expected once routed (estimate) | `runs/slice_final_placement.rst` |
-| channels between slices | at most 12 um | 12.0 um | `scripts/check_floorplan.py` |
-| outlines | top about 2:1, slice at most 2:1 | top 568.35 x 299.70 um (1.90:1), slice 218.16 x 117.18 um (1.86:1) | floorplan scripts |
-| routing layers | slice M1-M5, top M1-M7, M8-M9 power | set in the flow; not routed yet | `mk/flow.mk` |
-| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | not measured, no clock tree yet | |
+| slice size | about 26,000 cells | 46,505 cells after synthesis | `build/arn_slice/vt_mix.txt` |
+| top size | about 15,000 cells, ceiling 30,000 | about 53,400 logic cells after synthesis | open |
+| SLVT share | at most 25% of cells | slice 0.0% after synthesis; clock buffers are SLVT | `scripts/check_vt_mix.py` |
+| slice utilization | 54% | 53% after the clock tree and hold repair (estimate for routing) | `runs/slice_routing.rst` |
+| channels between slices | at most 12 um | 12.0 um | `scripts/check_channels.py` |
+| outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
+| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice global route on M2-M5 with no overflow | `runs/slice_routing.rst` |
+| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213 ps mean, flop spread 53 ps (placement estimate); top trunk 227 ps to the slice pins | `runs/slice_routing.rst` |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | not run | |
 | testbench | every run passes | 12 of 12 | `make test` |
-| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 18 of 20, top 26 of 30 and 18 of 20 | CI signoff |
+| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 18 of 20; top 25 of 30 and 18 of 20 | CI signoff |
 
-Figures that rest on ideal clocks or on the fakeram models, which have only a
-typical timing view, are estimates.
+Figures that rest on ideal clocks, on placement estimates of the wires or on
+the fakeram models, which have only a typical timing view, are estimates.
 
 ## Repository
 
@@ -105,9 +114,14 @@ testbench runs. Other targets:
 |---|---|
 | `make model` | Murphi models of the statistic exchange (outside CI) |
 | `make slice-place`, `make top-place` | each level through placement, checkpoints in `build/<level>/` |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-gds` | the later stages of the slice; `top-*` alike |
+| `make slice-views` | abstract LEF and Liberty models of the routed slice, one corner a session |
 | `make ci-place` | the slice through global placement with the CI checks and the floorplan check |
-| `make slice-views` | abstract LEF and Liberty models of the placed slice |
+| `make signoff` | every level to GDS, `signoff run` on the slice and then the top, and the own checks (hours) |
+| `make checks`, `make checks-bad` | the own target checks on the routed levels, and each on its bad input |
+| `make scan-shift`, `make flat-timing` | the scan shift simulation and the flat timing of the assembled design |
 
 `.ci/run` installs what CI needs and runs `make test`, `signoff run --only
-lock,design,bench` at both levels, the slice through global placement and
-`signoff run --early` at both levels.
+lock,design,bench,coverage,mutants` at both levels, the slice through global
+placement with the floorplan and scan check, and `signoff run --early` at
+both levels.
