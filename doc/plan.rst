@@ -689,3 +689,13 @@ specification's bound of 128. ``LANES`` is therefore 2. The cell count is
 higher than estimated because about 85% of the slice is floating-point
 arithmetic, which maps to many small ASAP7 cells, while its area is within
 12% of the 5,300 um2 that the floorplan estimate assumed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3fcafc5``, after the register stage before the
+LAYER counter and the registered ``st_out_ready`` and ``fab_wb_ready`` that
+the top's placement called for. The slice outline of 208.66 x 117.18 um and
+its pins are fixed with it, so all four slice instances keep one abstract. A
+later RTL change needs a reason from a report, a review or a failing test,
+and is then made as an ECO on the frozen design.

@@ -28,7 +28,11 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # the repaired design is routed afresh: the incremental route of the slice's 1,100 new and 1,000
-# resized cells ran for over 30 minutes against the 8 of a whole route
+# resized cells ran for over 30 minutes against the 8 of a whole route; at the first route's
+# adjustments it ended with 30 overflows in the passage above the west inner SRAM, so M2 and the
+# upper layers give up fewer tracks
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.10
 global_route -congestion_iterations 100 -congestion_report_file $out/5_2_congestion_repair.rpt -verbose
 
 # timing at both corners

@@ -133,6 +133,26 @@ most runs; each row names its state.
      - not routed
      - 12,856 (cells and macros, after the tree)
      - 53%
+   * - slice route 5
+     - arn_slice
+     - commit c627ac5, the repaired design routed afresh
+     - global route after repair, stopped at overflow
+     - -0.51
+     - -0.5
+     - 30 after 100 iterations
+     - not routed
+     - not kept
+     - not kept
+   * - slice route 6
+     - arn_slice
+     - second route with M2 0.25 and 0.10 above M3
+     - global route after repair
+     - -30.40
+     - -1,117
+     - 0
+     - not routed
+     - 12,952 (cells and macros)
+     - 54%
    * - top place 4
      - leoben_arn
      - commit 3fcafc5, 549.34 x 299.70 um

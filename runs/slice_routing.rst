@@ -110,5 +110,58 @@ On the kept floorplan the global route ends with no overflow::
     Total          2094395        615595           29.39%             0 /  0 /  0
 
 Setup after global routing read -121.7 ps before repair and -0.51 ps after it,
-and hold repair added 912 cells to reach the 15 ps margin. The repair that
-follows detailed routing is in the routed run.
+and hold repair added 912 cells to reach the 15 ps margin.
+
+Routing the repaired design
+---------------------------
+
+An incremental route of the repaired design (1,100 new cells, about 1,000
+resized) ran for over 30 minutes and was stopped; the stage now routes the
+repaired design afresh. That route ended after 100 iterations with 30
+overflows::
+
+    M2              470868        203766           43.27%             1 /  0 / 8
+    M4              536251        123209           22.98%             1 /  0 / 22
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All 30 lie at x = 42 to 47 um and y = 84 to 116 um, in the passage above the
+west inner SRAM, where the outer SRAM's wiring crosses and where the placer
+also put part of lane 1's three-input adder and the input registers::
+
+    H 16 17 1 47.3100 96.3300 net:net12483 net:g_lane\[1\].u_lane.u_add3/_0669_ ...
+    H 0 1 1 47.3100 84.3600 net:u_rowbuf/bank_data\[386\]
+
+The second route now gives up fewer tracks (M2 adjustment 0.25 in place of
+0.35, 0.10 in place of 0.15 above M3), and ends without overflow::
+
+    Total          2185768        618007           28.27%             0 /  0 /  0
+
+Its wires detour more than the first route's, and timing at the end of the
+stage reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - after the first route and repair
+     - after the second route
+   * - setup WNS, slow (ps)
+     - -0.51
+     - -30.40
+   * - setup TNS, slow (ps)
+     - -0.5
+     - -1,117
+   * - hold, worst (ps)
+     - +15.0
+     - -6.05
+   * - slew violations
+     - 0
+     - 4 (worst -26.6 ps)
+   * - utilization
+     - 53%
+     - 54%
+
+Detailed routing and the ECO stage, which repairs against the extracted
+parasitics, have not been run. A partial placement blockage over the passages
+above the inner SRAMs, to keep them for the crossing wiring, is the next
+change to judge at global route.

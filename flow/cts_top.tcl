@@ -1,0 +1,461 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/query.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# a buffer of the clock structure at a point in um, driving a new clock net of its own name
+proc clock_buffer {name master x y input} {
+  global block db dbu clock_cells
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend clock_cells $inst
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc pin_location {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc box_centre {box} {
+  global dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# clock arrival at a pin in ps, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+  worst_slack -max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "no propagated clock at [get_full_name $pin] for $corner"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# loads of a clock net: buffers and clock gates pass the clock on, every other cell is a sink
+proc clock_loads {net} {
+  set stages {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      lappend stages $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $stages $sinks]
+}
+
+# the delay still missing below a net: the least over its sinks' mean arrival and over every stage below
+proc missing_delay {net target} {
+  global missing sink_missing
+  lassign [clock_loads $net] stages sinks
+  set least 1e9
+  if {[llength $sinks]} {
+    set sum 0.0
+    foreach iterm $sinks {
+      set sum [expr {$sum + [clock_arrival [sta_pin $iterm] slow]}]
+    }
+    set least [expr {max(0.0, $target - $sum / [llength $sinks])}]
+    set sink_missing($net) $least
+  }
+  foreach iterm $stages {
+    set missing($iterm) [missing_delay [output_net [$iterm getInst]] $target]
+    set least [expr {min($least, $missing($iterm))}]
+  }
+  return $least
+}
+
+# a chain of delay buffers ahead of some clock pins on one net
+proc add_delay {iterms count} {
+  global delay_buffer delay_count
+  lassign [pin_location [lindex $iterms 0]] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set output [clock_buffer clk_delay_$delay_count $delay_buffer $x $y [[lindex $iterms 0] getNet]]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr delay_count
+  }
+}
+
+# each stage gets the delay its whole subtree lacks, less what its parent already has, in whole steps;
+# sinks that share a net with stages get their own chain
+proc pad_tree {net steps} {
+  global missing sink_missing delay_step
+  lassign [clock_loads $net] stages sinks
+  if {[llength $stages] && [llength $sinks]} {
+    set own [expr {int(round($sink_missing($net) / $delay_step))}]
+    if {$own > $steps} {
+      add_delay $sinks [expr {$own - $steps}]
+    }
+  }
+  foreach iterm $stages {
+    # a stage with no register below it keeps the delay it has
+    if {$missing($iterm) >= 1e9} {
+      continue
+    }
+    set own [expr {int(round($missing($iterm) / $delay_step))}]
+    if {$own > $steps} {
+      add_delay [list $iterm] [expr {$own - $steps}]
+    }
+    pad_tree [output_net [$iterm getInst]] [expr {max($own, $steps)}]
+  }
+}
+
+# min, mean and max arrival over a list of pins at one corner
+proc arrival_range {pins corner} {
+  set times {}
+  foreach pin $pins {
+    lappend times [clock_arrival $pin $corner]
+  }
+  return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::max {*}$times]]
+}
+
+# clock pins of the top's own registers on one clock, the macros left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# objects of the trunk
+set slices [instances_of arn_slice]
+set memories [instances_of fakeram_256x128]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set axi_port [$block findBTerm axi_clk]
+set axi_net [$axi_port getNet]
+
+set slice_pins {}
+set centre_x 0.0
+set centre_y 0.0
+foreach slice $slices {
+  set pin [$slice findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    error "[$slice getName]/clk is not on clk"
+  }
+  lappend slice_pins $pin
+  lassign [pin_location $pin] x y
+  set centre_x [expr {$centre_x + $x / [llength $slices]}]
+  set centre_y [expr {$centre_y + $y / [llength $slices]}]
+}
+lassign [box_centre [$clock_port getBBox]] port_x port_y
+
+# trunk and tree cells
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set leaf_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+set delay_buffer BUFx4_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# longest trunk segment, and the distance of the first and last buffers from the pins they serve
+set trunk_step 50.0
+set pin_gap 3.0
+
+# sinks leave the port net; the memories wait off the clock until the register tree is built
+set memory_pins {}
+set gate_pins {}
+set flop_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst in $memories} {
+    lappend memory_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins $iterm
+  } elseif {$inst ni $slices} {
+    lappend flop_pins $iterm
+  }
+  $iterm disconnect
+}
+puts "clk sinks: [llength $slice_pins] slices, [llength $flop_pins] flops, [llength $gate_pins] clock gates, [llength $memory_pins] memories"
+
+# trunk from the port down the channel to the centre of the slice array
+set clock_cells {}
+set top_y [expr {$port_y - $pin_gap}]
+set segments [expr {int(ceil(($top_y - $centre_y) / $trunk_step))}]
+set net [clock_buffer clk_trunk_0 $trunk_buffer $centre_x $top_y $clock_net]
+for {set index 1} {$index <= $segments} {incr index} {
+  set y [expr {$top_y - ($top_y - $centre_y) * $index / $segments}]
+  set net [clock_buffer clk_trunk_$index $trunk_buffer $centre_x $y $net]
+}
+set centre_net $net
+
+# an H from the centre to the four slice pins: equal arms along the spine, then equal legs to each pin
+foreach pin $slice_pins {
+  lassign [pin_location $pin] x y
+  set side [expr {$x < $centre_x ? "west" : "east"}]
+  if {![info exists arm($side)]} {
+    set arm_segments [expr {int(ceil(abs($x - $centre_x) / $trunk_step))}]
+    set net $centre_net
+    for {set index 1} {$index <= $arm_segments} {incr index} {
+      set arm_x [expr {$centre_x + ($x - $centre_x) * $index / $arm_segments}]
+      set net [clock_buffer clk_${side}_$index $trunk_buffer $arm_x $centre_y $net]
+    }
+    set arm($side) $net
+  }
+  set leg_y [expr {$y + ($centre_y > $y ? $pin_gap : -$pin_gap)}]
+  $pin connect [clock_buffer clk_[[$pin getInst] getName] $leaf_buffer $x $leg_y $arm($side)]
+}
+
+# taps of the top's own registers at the centre, one for the free flops and one for the clock gates,
+# so that each tree can be delayed to the slice flops' arrival on its own
+set free_net [clock_buffer clk_tap_free $tap_buffer $centre_x [expr {$centre_y + 1.0}] $centre_net]
+set gate_net [clock_buffer clk_tap_gated $tap_buffer $centre_x [expr {$centre_y - 1.0}] $centre_net]
+foreach iterm $flop_pins {
+  $iterm connect $free_net
+}
+foreach iterm $gate_pins {
+  $iterm connect $gate_net
+}
+
+# axi_clk tap beside its port
+set axi_pins [$axi_net getITerms]
+foreach iterm $axi_pins {
+  $iterm disconnect
+}
+lassign [box_centre [$axi_port getBBox]] axi_x axi_y
+set axi_tap [clock_buffer axi_clk_tap $tap_buffer $axi_x [expr {$axi_y - $pin_gap}] $axi_net]
+foreach iterm $axi_pins {
+  $iterm connect $axi_tap
+}
+
+# clock gates in SLVT, of the same size: each gate leads its registers by its own delay and the tree
+# below it, and its enable check loses that lead, so the faster gate and its shorter setup time help
+set gate_swaps 0
+foreach iterm $gate_pins {
+  set inst [$iterm getInst]
+  if {[regsub {^(ICG\w+_ASAP7_75t)_[RL]$} [[$inst getMaster] getName] {\1_SL} faster]} {
+    $inst swapMaster [$db findMaster $faster]
+    incr gate_swaps
+  }
+}
+puts "clock gates moved to SLVT: $gate_swaps"
+
+# the trunk is legalized and held before the trees grow around it
+detailed_placement
+set trunk_cells $clock_cells
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "trunk and tap buffers: [llength $trunk_cells]"
+
+# trees on the taps and on every gated net, in SLVT buffers; the names are joined, since the tree
+# builder splits the list itself and the escaped brackets must reach it unquoted
+set tree_nets [list $free_net $gate_net $axi_tap]
+foreach iterm $gate_pins {
+  lappend tree_nets [output_net [$iterm getInst]]
+}
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -buf_list $tree_buffers \
+  -root_buf $tap_buffer -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -dont_use_dummy_load
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# memories on the free leaf nearest their clock pin; a gated leaf would stop them with its enable
+set free_leaves {}
+set pending [list $free_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lassign [clock_loads $net] stages sinks
+  if {[llength $sinks]} {
+    lappend free_leaves $net
+  }
+  foreach iterm $stages {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [output_net [$iterm getInst]]
+    }
+  }
+}
+foreach pin $memory_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach net $free_leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $pin_x) + abs($inst_y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+    }
+  }
+  $pin connect $best
+  puts "[[$pin getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+}
+estimate_parasitics -placement
+
+# the top's registers land where the slice flops do: trunk to the slice pin plus the slice's own tree
+set slice_latency [expr {[info exists ::env(FLOW_SLICE_LATENCY_PS)] ? $::env(FLOW_SLICE_LATENCY_PS) : 280.0}]
+set trunk_arrival [lindex [arrival_range [lmap pin $slice_pins {sta_pin $pin}] slow] 1]
+set target [expr {$trunk_arrival + $slice_latency}]
+puts "trunk [format %.1f $trunk_arrival] ps, slice tree $slice_latency ps, register target [format %.1f $target] ps"
+
+# delay to the target in rounds, since each stage of padding changes the loads around it;
+# one step is the delay buffer behind a single clock pin at the slow corner
+set delay_step 22.0
+set delay_count 0
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set roots {}
+  foreach tap [list $free_net $gate_net $axi_tap] {
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set root [[$iterm getInst] findITerm A]
+      }
+    }
+    set missing($root) [missing_delay $tap $target]
+    lappend roots $tap $root
+  }
+  foreach {tap root} $roots {
+    set steps [expr {int(round($missing($root) / $delay_step))}]
+    add_delay [list $root] $steps
+    pad_tree $tap $steps
+  }
+  detailed_placement
+  puts "round $round: $delay_count delay buffers"
+}
+
+# port budgets count from the mean arrival of the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# setup, then hold with margin for the routed parasitics and the flat timing of the assembled design;
+# the test controls are released while repair_design buffers their nets, as in placement, and it runs
+# again after setup repair, which removes buffers from long nets
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+repair_timing -setup -repair_tns 100 -max_passes 10
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+
+# the hold buffers are the platform's delay cells, which its own list bars
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before_hold}]"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# insertion at both corners: the top's registers by clock, those on port paths, and the slice pins
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![string match scan_* [get_name $port]] && [get_name $port] ni {clk axi_clk test_mode}} {
+    lappend port_inputs [sta::get_port_pin_error pin $port]
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend port_outputs [sta::get_port_pin_error pin $port]
+  }
+}
+set port_registers {}
+foreach pin [concat [sta::find_fanout_pins $port_inputs 1 1 0 0 0 0] [sta::find_fanin_pins $port_outputs 1 1 0 0 0 0]] {
+  dict set port_registers [get_name [$pin instance]] 1
+}
+set lines {}
+foreach corner $corners {
+  foreach clock {clk axi_clk} {
+    set pins [register_clock_pins $clock]
+    lassign [arrival_range $pins $corner] low mean high
+    set port_pins {}
+    foreach pin $pins {
+      if {[dict exists $port_registers [get_name [$pin instance]]]} {
+        lappend port_pins $pin
+      }
+    }
+    lassign [arrival_range $port_pins $corner] port_low port_mean port_high
+    lappend lines [format "%-5s %-8s %5d registers  min %6.1f  mean %6.1f  max %6.1f ps;  %4d on port paths  %+6.1f to %+6.1f ps from the mean" \
+      $corner $clock [llength $pins] $low $mean $high [llength $port_pins] [expr {$port_low - $mean}] [expr {$port_high - $mean}]]
+  }
+  foreach pin $slice_pins {
+    lappend lines [format "%-5s %-8s slice pin %s  %6.1f ps" $corner clk [[$pin getInst] getName] [clock_arrival [sta_pin $pin] $corner]]
+  }
+}
+foreach inst $trunk_cells {
+  lassign [$inst getLocation] x y
+  lappend lines [format "%-16s %-22s at %7.2f %7.2f um" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+lappend lines "target [format %.1f $target] ps, trunk and taps [llength $trunk_cells], delay buffers $delay_count, SLVT cells $slvt of [llength [$block getInsts]]"
+set report [open $out/5_1_cts_clock.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+report_clock_skew -include_internal_latency
+report_clock_skew -hold -include_internal_latency
+
+# timing at both corners
+report_tns -max
+report_wns -max
+report_worst_slack -min
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $out/5_1_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $out/5_1_cts_hold.rpt
+report_design_area
+
+global_connect
+write_db $out/5_1_cts.odb

@@ -18,11 +18,14 @@ egress SRAMs in the west column.
 The design is not signed off. RTL is frozen at commit `3fcafc5`; later RTL
 changes need a reason from a report, a review or a failing test. The slice
 has been taken through its clock tree and global routing on its final
-floorplan, and its detailed route, GDS and views are the next stages of the
-same flow. The top is placed on the final slice outline and its first clock
-tree misses setup. The full `signoff run` has not been made at either level.
-Figures below name the run behind them; every layout figure comes from the
-flow of commit `f6834de` and later, on the RTL of `3fcafc5`.
+floorplan: both the route of the placed design and the route of the repaired
+design end with no overflow, the second at setup -30.4 ps and hold -6.1 ps
+(`runs/slice_routing.rst`). Detailed routing, the ECO stage, GDS and views
+follow in the same flow and have not been run. The top is placed on the final slice
+outline and its first clock tree misses setup (`runs/top_clock.rst`). The
+full `signoff run` has not been made at either level, so no GDS exists yet.
+Layout figures come from the flow of commits `f6834de` to the latest on the
+RTL of `3fcafc5`; bench, coverage and mutant figures from commit `e37a6f9`.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -32,15 +35,18 @@ Closed:
 - The bit-exact Python model, the full RTL of both levels and a self-checking
   testbench whose runs all pass, bit for bit against the model.
 - Scan stitched by location (four chains a slice, nine at the top, one of
-  them for the `axi_clk` flops) and a shift simulation that flushes every
-  chain; the slice's clock tree (mean insertion 213 ps) and a global route of
-  the slice with no overflow.
+  them for the `axi_clk` flops); the shift simulation flushes all 4 slice
+  chains and all 9 top chains of the flow's placed netlists.
+- The slice's clock tree (mean insertion 213 ps) and a global route of the
+  slice with no overflow.
+- Coverage at 100% of lines and branches at both levels, in CI.
 - The project's own checks (Vt mix, utilization, channels, latencies, a
   four-state reset simulation, scan shift, flat timing with per-port slice
   budgets, insertion and skew), each seen to fail on a bad input.
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- The slice's detailed route, ECO, GDS and views, and its full signoff run.
+- The slice's detailed route, ECO (setup -30.4 ps, hold -6.1 ps and four
+  slew misses after global routing), GDS and views, and its full signoff run.
 - The top's clock tree: the first run of the trunk and H script left setup
   at -250 ps on clock-gate enables in the ingress skids; routing and GDS of the
   top follow it.
@@ -48,30 +54,34 @@ Open (each is listed in `signoff/pending` where signoff judges it):
   constraints, which need both routed levels.
 - The top has about 53,400 logic cells after synthesis, against 45,000
   allowed by the size check (1.5 times the ceiling of 30,000).
-- Mutants at the top: 25 of 30 with the frozen RTL, against 26; the survivor
-  needs a better test.
+- Mutants at the top are 26 of 30, exactly at the bar: one mutant in the
+  accumulator's adder cannot change any output, and it counts as a survivor
+  when its proof does not finish in time.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice WNS -0.51 ps after global routing and repair; top WNS -15.65 ps at placement, -250 ps after its first clock tree | `runs/slice_routing.rst`, `runs/index.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice WNS -30.4 ps, hold -6.1 ps at global route after repair; top WNS -15.65 ps at placement, -244 ps after its first clock tree | `runs/slice_routing.rst`, `runs/top_clock.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
-| row interval | at most 128 cycles | 128 | bench, workload run |
+| row interval | at most 128 cycles | 128 | `make check-latency` |
 | statistic latency | at most 24 cycles | 23 | bench, workload run |
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
 | slice size | about 26,000 cells | 46,505 cells after synthesis | `build/arn_slice/vt_mix.txt` |
 | top size | about 15,000 cells, ceiling 30,000 | about 53,400 logic cells after synthesis | open |
-| SLVT share | at most 25% of cells | slice 0.0% after synthesis; clock buffers are SLVT | `scripts/check_vt_mix.py` |
-| slice utilization | 54% | 53% after the clock tree and hold repair (estimate for routing) | `runs/slice_routing.rst` |
-| channels between slices | at most 12 um | 12.0 um | `scripts/check_channels.py` |
+| SLVT share | at most 25% of cells | slice 0.0%, top 0.3%, whole design 0.1% at placement | `make check-vt-mix` |
+| slice utilization | 54% | 54% at global route after repair (cells, taps and macros) | `runs/slice_routing.rst` |
+| channels between slices | at most 12 um | 11.98 um at placement | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
 | routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice global route on M2-M5 with no overflow | `runs/slice_routing.rst` |
 | insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213 ps mean, flop spread 53 ps (placement estimate); top trunk 227 ps to the slice pins | `runs/slice_routing.rst` |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | not run | |
 | testbench | every run passes | 12 of 12 | `make test` |
-| mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 18 of 20; top 25 of 30 and 18 of 20 | CI signoff |
+| reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
+| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (placed netlists) | `make scan-shift` |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | CI signoff |
 
 Figures that rest on ideal clocks, on placement estimates of the wires or on
 the fakeram models, which have only a typical timing view, are estimates.
