@@ -41,3 +41,7 @@ stage made so that each copy drives a local group of flops. Their scan
 enables were left without buffers (slew 1,121 ps on the worst, against a
 limit of 320), and hold repair added 17,429 cells (1.1% of area) without
 closing. The stage is the next work on the top; routing waits for it.
+
+The stage script was revised after this run, while it ran; the committed
+``flow/cts_top.tcl`` is that later revision and has not yet been run on this
+placement.

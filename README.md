@@ -24,7 +24,7 @@ design end with no overflow, the second at setup -30.4 ps and hold -6.1 ps
 follow in the same flow and have not been run. The top is placed on the final slice
 outline and its first clock tree misses setup (`runs/top_clock.rst`). The
 full `signoff run` has not been made at either level, so no GDS exists yet.
-Layout figures come from the flow of commits `f6834de` to the latest on the
+Layout figures come from the flow of commits `f6834de` to `227c3d0` on the
 RTL of `3fcafc5`; bench, coverage and mutant figures from commit `e37a6f9`.
 
 Closed:
