@@ -27,36 +27,47 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# memories on the leaf buffer nearest their clock pin
+# memories on the nearest leaf of the free tree: a gated leaf would stop their clock, and one memory
+# of an earlier run was hung on an accumulator's gated branch
+set free_leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    lappend free_leaves $net
+  }
+}
 foreach entry $memory_clocks {
   lassign $entry pin root
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    set sinks 0
-    foreach load [$net getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK"} {
-        incr sinks
+  foreach net $free_leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $pin_x) + abs($inst_y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
       }
-    }
-    if {!$sinks} {
-      continue
-    }
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {abs($inst_x - $pin_x) + abs($inst_y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
     }
   }
   if {$best eq ""} {
-    error "no leaf of the clock tree for [[$pin getInst] getName]"
+    error "no free leaf of the clock tree for [[$pin getInst] getName]"
   }
   $pin connect $best
   puts "[[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um away"
