@@ -37,8 +37,10 @@ module arn_skid #(
     logic             skid_valid_next;
     logic             head_held_next;
 
-    assign head_enable = head_load & (skid_valid | in_fire);
-    assign skid_enable = ~head_load & in_fire;
+    // The data registers load whenever the port is ready, valid or not, so that no port input
+    // reaches a clock gate's enable: a gate leads its registers by its own tree.
+    assign head_enable = head_load & (skid_valid | in_ready);
+    assign skid_enable = ~head_load & in_ready;
     assign skid_valid_next = ~head_load & (skid_valid | in_fire);
     assign head_valid_next = ~head_load | skid_valid | in_fire;
     assign head_held_next = ~head_load ? head_held : (skid_valid ? skid_held : in_held);
@@ -92,7 +94,7 @@ module arn_skid #(
       out_data <= skid_valid ? skid_data : in_data;
     end
   end else begin : g_register
-    assign head_enable = in_fire;
+    assign head_enable = in_ready;
     assign head_valid_next = ~head_load | in_fire;
 
     // one register: the port takes a beat only into an empty head
