@@ -163,9 +163,12 @@ class DataSet:
         self.model = Rank(lanes=LANES, rank=0, epsilon=epsilon)
         self.rows = []
         self.gammas = []
+        self.load_rows = []
+        self.reloads = []
 
     def load(self, gamma, written=True):
         self.gammas.append([value & 0xFFFF for value in gamma])
+        self.load_rows.append(len(self.rows))
         if written:
             self.model.load_gamma(gamma)
         else:
@@ -173,6 +176,11 @@ class DataSet:
             self.model.bank ^= 1
             self.model.loads += 1
         return len(self.gammas) - 1
+
+    def reload(self, index):
+        # the same layer sent again
+        self.reloads.append(index)
+        self.model.load_gamma(self.gammas[index])
 
     def add(self, peer, partial, residual, peer_inputs=None, peer_stats=None, epsilon=None):
         if epsilon is not None:
@@ -303,6 +311,14 @@ def layers_set():
         gamma = data.model.banks[result.bank]
         stale = data.rows[index - SLOTS_PER_RANK]["result"].y
         result.egress = to_beats([mul3(value, result.scale, g) for value, g in zip(stale, gamma)])
+
+    # a layer change inside a row of every slot; the last three loads come again in turn, so that
+    # each one writes new values over the bank of the row before
+    for n in range(SLOTS_PER_RANK):
+        add_rows(1)
+        load = len(data.gammas) - 3 + n % 3
+        assert data.gammas[load] not in data.model.banks
+        data.reload(load)
     return data
 
 
@@ -463,6 +479,115 @@ def corner_rows(data, rng):
         aimed_row(data, rng, index, 1)
 
 
+def bf16_scaled(value, exponent):
+    # value x 2^exponent, for an integer value of at most 8 significant bits
+    if value == 0:
+        return 0
+    magnitude = abs(value)
+    top = magnitude.bit_length() - 1
+    assert top < 8 or magnitude % (1 << (top - 7)) == 0, value
+    return power(exponent + top, value < 0) | (((magnitude << 7) >> top) & 0x7F)
+
+
+def exact_inputs(significand, exponent):
+    # three bf16 terms that add up to significand x 2^(exponent - 23) exactly
+    return (bf16_scaled(significand >> 16, exponent - 7), bf16_scaled((significand >> 8) & 0xFF, exponent - 15),
+            bf16_scaled(significand & 0xFF, exponent - 23))
+
+
+def aimed_peers(rng, statistic, target):
+    # seven peer words that bring the group sum S to target exactly
+    biased = target >> 23
+    stats = [fp32(biased - 30 - rng.randint(0, 8), rng.getrandbits(23)) for _ in range(PEERS)]
+    stats[0] = target
+    for _ in range(16):
+        total = fsum([statistic] + stats + [eps_scale(0)])
+        if total == target:
+            return stats
+        stats[0] -= total - target
+    raise AssertionError(hex(target))
+
+
+def midpoint_distance(x, c, g):
+    # signed distance of the exact product of the significands from the rounding midpoint of mul3
+    product = ((x & 0x7FFFFF) | 0x800000) * ((c & 0x7FFFFF) | 0x800000) * (0x80 | (g & 0x7F))
+    step = 1 << (product.bit_length() - 8)
+    return product % step - step // 2
+
+
+# ties of the three-input sum, as (C, d, V, cut): a = 2^E and b = -(256 - V) 2^(E-8) leave
+# V 2^(E-8), and c = C 2^(E-d-7) sets the guard bit and no later bit inside the adder's window.
+# With cut set, the lowest one of c falls just below the window, so only the cut flag rounds the
+# sum up. Without it nothing is cut and the tie rounds to even.
+CUT_TIES = [(0x91, 29, 1, True), (0x80, 32, 1, False), (0xA2, 30, 1, True), (0x80, 31, 2, False),
+            (0x84, 31, 2, True), (0x80, 30, 4, False), (0x88, 32, 1, True)]
+
+# group sums S, the side of the midpoint, and (gamma, y) significand pairs: the exact product of y,
+# rsqrt(S) and gamma lies less than the gamma significand from a rounding midpoint of mul3, so one
+# unit more or less in y x c moves it across
+MUL3_EDGES = [
+    (0x4705C014, -1, [(214, 0xDCB8DB), (226, 0xD10099), (229, 0xCE43AA)]),
+    (0x485AC63F, 1, [(155, 0x8F0CC3), (161, 0xC0CE6B), (165, 0xF1E261), (207, 0xC0CE6B), (217, 0x8F0CC3),
+                     (230, 0xC0CE6B), (253, 0x9DC029), (253, 0xAF474A)]),
+]
+
+
+def rounding_edge_rows(data, rng):
+    # each lane and operand of the three-input sum once, three ties to a row so that the last
+    # unit of every sum shows in the statistic
+    pending = [[(lane, operand) for operand in range(3) for lane in range(LANES)] for _ in range(4)]
+    count = 0
+    for row in range(4 * LANES):
+        peer, partial, residual = zero_shard(), zero_shard(), zero_shard()
+        placed = []
+        for slice_index in (row % 4, (row + 1) % 4, (row + 2) % 4):
+            lane, operand = pending[slice_index].pop(0)
+            significand, distance, value, cut = CUT_TIES[count % len(CUT_TIES)]
+            count += 1
+            exponent = 9 - value.bit_length()
+            terms = [power(exponent), bf16_scaled(value - 256, exponent - 8)]
+            terms.insert(operand, bf16_scaled(significand, exponent - distance - 7))
+            element = element_at(slice_index, lane, row % 4, 3 + row)
+            peer[element], partial[element], residual[element] = terms
+            placed.append((element, -1 if cut else 1))
+        y = sums(peer, partial, residual)
+        statistic = fsum(slice_sums(y, LANES))
+        for element, other_side in placed:
+            moved = list(y)
+            moved[element] += other_side
+            assert fsum(slice_sums(moved, LANES)) != statistic, (row, element)
+        data.add(peer, partial, residual, [peer_shards(rng, "normal") for _ in range(PEERS)], epsilon=0)
+    assert not any(pending)
+
+    # mul3 near its rounding midpoints, under a second load of the set's gamma that takes the
+    # pairs' gamma values in beats 40 to 45
+    gamma = list(data.gammas[0])
+    pair_index = 0
+    rows = []
+    for target, side, pairs in MUL3_EDGES:
+        peer, partial, residual = zero_shard(), zero_shard(), zero_shard()
+        checks = []
+        for significand_g, significand_y in pairs:
+            beat, offset = divmod(pair_index, 2)
+            pair_index += 1
+            for slice_index in range(4):
+                for lane in range(LANES):
+                    element = 16 * (40 + beat) + 4 * slice_index + lane + LANES * offset
+                    gamma[element] = power(0) | (significand_g & 0x7F)
+                    peer[element], partial[element], residual[element] = exact_inputs(significand_y, 0)
+                    checks.append(element)
+        rows.append((target, side, peer, partial, residual, checks))
+    data.load(gamma)
+    for target, side, peer, partial, residual, checks in rows:
+        stats = aimed_peers(rng, own_statistic(peer, partial, residual), target)
+        row = data.add(peer, partial, residual, peer_stats=stats, epsilon=0)
+        result = data.rows[row]["result"]
+        assert result.total == target, hex(target)
+        for element in checks:
+            distance = midpoint_distance(result.y[element], result.scale, gamma[element])
+            assert 0 < side * distance < 0x80 | (gamma[element] & 0x7F), (hex(target), element, distance)
+
+
 def special_set():
     rng = random.Random(7004)
     data = DataSet("special", 0)
@@ -547,6 +672,7 @@ def special_set():
         data.add(peer, partial, residual, normal_peers(), epsilon=epsilon)
 
     corner_rows(data, random.Random(7005))
+    rounding_edge_rows(data, random.Random(7006))
     return data
 
 
@@ -913,6 +1039,16 @@ def layer_change(data):
             row = test.row(index, 0x0400 + index)
             add_replies(test, row, timing or spread(rng, 0, 60), shuffled(rng))
             index += 1
+
+    # then one row in each slot with the next layer's gamma in its idle cycles; the load waits
+    # for the row before, whose bank it writes
+    for load in data.reloads:
+        row = test.row(index, 0x0400 + index, stream=False)
+        for beat in range(BEATS):
+            test.row_items(row, [beat])
+            test.gamma(load, [beat])
+        add_replies(test, row, spread(rng, 0, 20), shuffled(rng))
+        index += 1
     return test
 
 
@@ -935,6 +1071,9 @@ def special_values(data):
     # arithmetic corners and the seed intervals, with EPSILON zero
     test.segment(0, 0)
     while index < len(data.rows):
+        for load, first in enumerate(data.load_rows):
+            if load > 0 and first == index:
+                test.gamma(load)
         row = test.row(index, number)
         add_replies(test, row, spread(rng, 0, 80), shuffled(rng))
         index += 1
