@@ -698,4 +698,25 @@ LAYER counter and the registered ``st_out_ready`` and ``fab_wb_ready`` that
 the top's placement called for. The slice outline of 208.66 x 117.18 um and
 its pins are fixed with it, so all four slice instances keep one abstract. A
 later RTL change needs a reason from a report, a review or a failing test,
-and is then made as an ECO on the frozen design.
+and is listed below. Once the design has been signed off, changes are made
+as an ECO on the frozen design.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``57e6a8d``
+     - The skid buffer's data registers load whenever its port is ready, valid
+       or not, so that no port input reaches a clock-gate enable. The slice
+       RTL is unchanged.
+     - The top's first clock tree: ``fab_res_valid`` missed the enable of the
+       ingress head gate by 244 ps, because a gate leads its registers by its
+       own tree (``runs/top_clock.rst``).
+   * - ``5ab852e``
+     - The skid buffer's data registers take a load enable in place of their
+       clock gates, and the scan enable no longer reaches the skids.
+     - The top's second clock tree: the ingress head gate's enable, which
+       comes from the join's ready, missed by 262 ps before repair, 240 ps of
+       it the gate's lead over its 257 registers (``runs/top_clock.rst``).
