@@ -6,6 +6,7 @@ module arn_skid #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             port_rst_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic             hold,
   input  logic             in_valid,
@@ -20,6 +21,7 @@ module arn_skid #(
   logic in_fire;
   logic head_load;
   logic head_enable;
+  logic head_clock;
   logic head_valid_next;
 
   assign in_fire = in_valid & in_ready;
@@ -31,11 +33,12 @@ module arn_skid #(
     logic             skid_held;
     logic             head_held;
     logic             skid_enable;
+    logic             skid_clock;
     logic             skid_valid_next;
     logic             head_held_next;
 
-    // The data registers load whenever the port is ready, valid or not, so that their enable,
-    // which reaches every data bit, carries no port input.
+    // The data registers load whenever the port is ready, valid or not, so that no port input
+    // reaches a clock gate's enable: a gate leads its registers by its own tree.
     assign head_enable = head_load & (skid_valid | in_ready);
     assign skid_enable = ~head_load & in_ready;
     assign skid_valid_next = ~head_load & (skid_valid | in_fire);
@@ -76,18 +79,19 @@ module arn_skid #(
       end
     end
 
-    // Data registers with a load enable in place of a clock gate. The enable comes from the join's
-    // ready, and a gate would lead its registers by its own tree, which that path cannot spare.
-    always_ff @(posedge clk) begin
-      if (skid_enable) begin
-        skid_data <= in_data;
-      end
+    arn_clock_gate u_skid_gate (
+      .clk    (clk),
+      .enable (skid_enable),
+      .scan_en(scan_en),
+      .gclk   (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      skid_data <= in_data;
     end
 
-    always_ff @(posedge clk) begin
-      if (head_enable) begin
-        out_data <= skid_valid ? skid_data : in_data;
-      end
+    always_ff @(posedge head_clock) begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end else begin : g_register
     assign head_enable = in_ready;
@@ -110,11 +114,17 @@ module arn_skid #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (head_enable) begin
-        out_data <= in_data;
-      end
+    always_ff @(posedge head_clock) begin
+      out_data <= in_data;
     end
   end
+
+  // head data
+  arn_clock_gate u_head_gate (
+    .clk    (clk),
+    .enable (head_enable),
+    .scan_en(scan_en),
+    .gclk   (head_clock)
+  );
 
 endmodule

@@ -199,6 +199,7 @@ module arn_top_stat
     .clk       (clk),
     .rst_n     (rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en   (scan_en),
     .enable    (1'b1),
     .hold      (1'b0),
     .in_valid  (pending | sum_valid),

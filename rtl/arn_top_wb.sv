@@ -85,6 +85,7 @@ module arn_top_wb #(
     .clk       (clk),
     .rst_n     (rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en   (scan_en),
     .enable    (1'b1),
     .hold      (1'b0),
     .in_valid  (~queue_empty | wb_valid),

@@ -205,6 +205,7 @@ module leoben_arn
     .clk             (clk),
     .rst_n           (core_rst_n),
     .port_rst_n      (rst_n),
+    .scan_en         (scan_en),
     .enable          (ingress_enable),
     .lnk_in_valid    (lnk_in_valid),
     .lnk_in_ready    (lnk_in_ready),
