@@ -720,3 +720,7 @@ as an ECO on the frozen design.
      - The top's second clock tree: the ingress head gate's enable, which
        comes from the join's ready, missed by 262 ps before repair, 240 ps of
        it the gate's lead over its 257 registers (``runs/top_clock.rst``).
+   * - (revert of ``5ab852e``)
+     - The clock gates of the skid buffer's data registers are restored.
+     - With load enables the placed top missed setup by 297.6 ps after
+       repair, against 15.6 ps with the gates (``runs/top_clock.rst``).
