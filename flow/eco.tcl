@@ -68,6 +68,6 @@ dict for {name net} $changed {
 global_route -end_incremental
 
 set_thread_count $::env(FLOW_THREADS)
-detailed_route -output_drc $out/5_4_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc $out/5_4_eco_drc.rpt -verbose 1
 global_connect
 write_db $out/5_4_eco.odb

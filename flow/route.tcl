@@ -3,7 +3,7 @@ read_guides $::env(FLOW_GUIDES)
 
 set top_layer $::env(FLOW_TOP_LAYER)
 set_thread_count $::env(FLOW_THREADS)
-detailed_route -output_drc $out/5_3_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+detailed_route -output_drc $out/5_3_route_drc.rpt \
   -save_guide_updates -verbose 1
 
 # the kit's LEF carries no antenna rules, so this reports the count only
