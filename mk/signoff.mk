@@ -12,6 +12,8 @@ signoff-slice: $(arn_slice_DIR)/6_final.gds
 	signoff run signoff/arn_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: $(leoben_arn_DIR)/6_final.gds $(arn_slice_VIEWS)
+	tail -n +2 signoff/leoben_arn.power.toml | cmp - $(leoben_arn_DIR)/power_sources.toml || \
+	  { echo "signoff/leoben_arn.power.toml differs from the grid: make power-sources"; exit 1; }
 	signoff run signoff/leoben_arn.toml -j $(SIGNOFF_JOBS)
 
 signoff: layouts
@@ -21,3 +23,10 @@ signoff: layouts
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# the feed points under the top's bumps, which flow/pdn_top.tcl writes with the grid, are kept in
+# signoff/ for the top's configuration; signoff-top stops if they no longer match the grid
+.PHONY: power-sources
+power-sources: $(leoben_arn_DIR)/3_pdn.odb
+	{ echo "# feed points under the top's bumps, written by flow/pdn_top.tcl and copied by make power-sources"; \
+	  cat $(leoben_arn_DIR)/power_sources.toml; } > signoff/leoben_arn.power.toml

@@ -1,4 +1,4 @@
-include = "signoff/leoben_arn.limits.toml"
+include = ["signoff/leoben_arn.limits.toml", "signoff/leoben_arn.power.toml"]
 design = "designs/leoben_arn.json"
 related_clocks = [["clk", "axi_clk"]]
 
