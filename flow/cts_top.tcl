@@ -83,7 +83,7 @@ proc clock_loads {net} {
   return [list $stages $sinks]
 }
 
-# the delay still missing below a net: the least over its sinks' mean arrival and over every stage below
+# delay missing below a net: the least over its sinks and over every stage below
 proc missing_delay {net target} {
   global missing sink_missing
   lassign [clock_loads $net] stages sinks
@@ -91,9 +91,10 @@ proc missing_delay {net target} {
   if {[llength $sinks]} {
     set sum 0.0
     foreach iterm $sinks {
-      set sum [expr {$sum + [clock_arrival [sta_pin $iterm] slow]}]
+      set missing($iterm) [expr {$target - [clock_arrival [sta_pin $iterm] slow]}]
+      set sum [expr {$sum + $missing($iterm)}]
     }
-    set least [expr {max(0.0, $target - $sum / [llength $sinks])}]
+    set least [expr {max(0.0, $sum / [llength $sinks])}]
     set sink_missing($net) $least
   }
   foreach iterm $stages {
@@ -117,19 +118,28 @@ proc add_delay {iterms count} {
   }
 }
 
-# each stage gets the delay its whole subtree lacks, less what its parent already has, in whole steps;
-# sinks that share a net with stages get their own chain
+
+# Each stage gets the delay that its whole subtree lacks, less what its parent has, in whole steps.
+# Sinks beside stages get a chain of their own, and so does a sink a whole step earlier than the rest
+# of its net, because some leaf nets run over 100 um.
 proc pad_tree {net steps} {
   global missing sink_missing delay_step
   lassign [clock_loads $net] stages sinks
-  if {[llength $stages] && [llength $sinks]} {
+  if {[llength $sinks]} {
     set own [expr {int(round($sink_missing($net) / $delay_step))}]
-    if {$own > $steps} {
+    if {[llength $stages] && $own > $steps} {
       add_delay $sinks [expr {$own - $steps}]
+    }
+    set own [expr {max($own, $steps)}]
+    foreach iterm $sinks {
+      set extra [expr {int(floor($missing($iterm) / $delay_step)) - $own}]
+      if {$extra > 0} {
+        add_delay [list $iterm] $extra
+      }
     }
   }
   foreach iterm $stages {
-    # a stage with no register below it keeps the delay it has
+    # nothing clocked below
     if {$missing($iterm) >= 1e9} {
       continue
     }
@@ -262,17 +272,18 @@ foreach iterm $axi_pins {
   $iterm connect $axi_tap
 }
 
-# clock gates in SLVT, of the same size: each gate leads its registers by its own delay and the tree
-# below it, and its enable check loses that lead, so the faster gate and its shorter setup time help
+
+# Clock gates at triple drive and in SLVT. At single drive the gated branches lag the free ones, and
+# a gate leads its registers by its own delay and the tree below it, which its enable check loses.
 set gate_swaps 0
 foreach iterm $gate_pins {
   set inst [$iterm getInst]
-  if {[regsub {^(ICG\w+_ASAP7_75t)_[RL]$} [[$inst getMaster] getName] {\1_SL} faster]} {
-    $inst swapMaster [$db findMaster $faster]
+  if {[regexp {^ICGx[12]_ASAP7_75t_\w+$} [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_SL]
     incr gate_swaps
   }
 }
-puts "clock gates moved to SLVT: $gate_swaps"
+puts "clock gates moved to ICGx3 in SLVT: $gate_swaps"
 
 # the trunk is legalized and held before the trees grow around it
 detailed_placement
@@ -330,16 +341,36 @@ foreach pin $memory_pins {
 }
 estimate_parasitics -placement
 
-# the top's registers land where the slice flops do: trunk to the slice pin plus the slice's own tree
+# The target is the later of the slice flops' arrival (trunk to the slice pin and the slice's own tree)
+# and the top's own registers, taken at the 99th percentile so that no single branch sets it. Padding
+# only adds delay, so a target below the top's late branches leaves them late; the arms of the H are
+# delayed instead when the top is the later.
 set slice_latency [expr {[info exists ::env(FLOW_SLICE_LATENCY_PS)] ? $::env(FLOW_SLICE_LATENCY_PS) : 280.0}]
-set trunk_arrival [lindex [arrival_range [lmap pin $slice_pins {sta_pin $pin}] slow] 1]
-set target [expr {$trunk_arrival + $slice_latency}]
-puts "trunk [format %.1f $trunk_arrival] ps, slice tree $slice_latency ps, register target [format %.1f $target] ps"
-
-# delay to the target in rounds, since each stage of padding changes the loads around it;
-# one step is the delay buffer behind a single clock pin at the slow corner
 set delay_step 22.0
 set delay_count 0
+set arm_roots [list [[$block findInst clk_west_1] findITerm A] [[$block findInst clk_east_1] findITerm A]]
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set trunk_arrival [lindex [arrival_range [lmap pin $slice_pins {sta_pin $pin}] slow] 1]
+  set natural [lsort -real [lmap pin [register_clock_pins clk] {clock_arrival $pin slow}]]
+  set late [lindex $natural [expr {int(0.99 * ([llength $natural] - 1))}]]
+  puts [format "round %d: slice flops %.1f ps (trunk %.1f), top registers %.1f to %.1f ps, 99th percentile %.1f ps" \
+    $round [expr {$trunk_arrival + $slice_latency}] $trunk_arrival [lindex $natural 0] [lindex $natural end] $late]
+  set steps [expr {int(round(($late - $trunk_arrival - $slice_latency) / $delay_step))}]
+  if {$steps <= 0} {
+    break
+  }
+  foreach iterm $arm_roots {
+    add_delay [list $iterm] $steps
+  }
+  detailed_placement
+}
+set trunk_arrival [lindex [arrival_range [lmap pin $slice_pins {sta_pin $pin}] slow] 1]
+set target [expr {max($trunk_arrival + $slice_latency, $late)}]
+puts "trunk [format %.1f $trunk_arrival] ps, slice tree $slice_latency ps, register target [format %.1f $target] ps"
+
+# padding to the target in rounds, since each delay buffer changes the loads around it; one step is a
+# delay buffer behind a single clock pin at the slow corner
 foreach round {1 2 3} {
   estimate_parasitics -placement
   set roots {}
@@ -366,19 +397,25 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# setup, then hold with margin for the routed parasitics and the flat timing of the assembled design;
-# the test controls are released while repair_design buffers their nets, as in placement, and it runs
-# again after setup repair, which removes buffers from long nets
+# the built tree before any repair, for a restart and for the record
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $out/5_1_cts_tree_setup.rpt
+write_db $out/5_1_cts_tree.odb
+
+# Electrical and setup repair. The test controls are released while repair_design buffers their nets,
+# as in placement, and repair_design runs again because setup repair strips buffers from long nets.
+# Clock gates are not cloned, because a clone's test enable joins the held scan_en net unbuffered.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_gate_cloning
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 
-# the hold buffers are the platform's delay cells, which its own list bars
+# hold with margin for the routed parasitics and the flat timing of the assembled design; the hold
+# buffers are the platform's delay cells, which its own list bars
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
@@ -387,7 +424,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# insertion at both corners: the top's registers by clock, those on port paths, and the slice pins
+# registers on port paths
 set port_inputs {}
 foreach port [all_inputs] {
   if {![string match scan_* [get_name $port]] && [get_name $port] ni {clk axi_clk test_mode}} {
@@ -404,6 +441,8 @@ set port_registers {}
 foreach pin [concat [sta::find_fanout_pins $port_inputs 1 1 0 0 0 0] [sta::find_fanin_pins $port_outputs 1 1 0 0 0 0]] {
   dict set port_registers [get_name [$pin instance]] 1
 }
+
+# insertion at both corners
 set lines {}
 foreach corner $corners {
   foreach clock {clk axi_clk} {
@@ -434,19 +473,17 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-lappend lines "target [format %.1f $target] ps, trunk and taps [llength $trunk_cells], delay buffers $delay_count, SLVT cells $slvt of [llength [$block getInsts]]"
+lappend lines "target [format %.1f $target] ps, trunk [llength $trunk_cells], delay buffers $delay_count, SLVT cells $slvt of [llength [$block getInsts]]"
 set report [open $out/5_1_cts_clock.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
-report_clock_skew -include_internal_latency
-report_clock_skew -hold -include_internal_latency
 
 # timing at both corners
 report_tns -max
 report_wns -max
 report_worst_slack -min
-foreach corner $corners {
+foreach corner {slow fast} {
   puts "corner $corner"
   report_checks -path_delay max -scenes $corner -format slack_only
   report_checks -path_delay min -scenes $corner -format slack_only
