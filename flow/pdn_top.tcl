@@ -65,4 +65,103 @@ foreach net {VDD VSS} phase {16.0 32.0} {
 }
 close $sources
 
+# Clock gates and handshake registers of the output skids beside their pins. The ready from the pin
+# reaches the gates' enables, and a gate leads its registers by its own tree, so that path has the
+# least of the cycle. They are fixed here, after the scan flops are in, so that the placer draws the
+# port logic to them.
+proc place_beside_pin {port patterns} {
+  global block dbu
+  set members {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  if {![llength $members]} {
+    error "no cells match $patterns"
+  }
+
+  # clock gates at the size that the clock tree step gives them
+  foreach inst $members {
+    if {[regexp {^ICGx[12]_ASAP7_75t_\w+$} [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+    }
+  }
+
+  # rows within 10 um of the pin, nearest first, searched from 2 um inside the edge over 12 um
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set west [expr {[$box xMax] <= [$core xMin] + $dbu}]
+  set reach [expr {12 * $dbu}]
+  if {$west} {
+    set x_low [expr {[$core xMin] + 2 * $dbu}]
+  } else {
+    set x_low [expr {[$core xMax] - 2 * $dbu - $reach}]
+  }
+  set x_high [expr {$x_low + $reach}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+    if {$distance <= 10 * $dbu && [$row_box xMin] <= $x_low && [$row_box xMax] >= $x_high} {
+      lappend rows [list $distance $row]
+    }
+  }
+  set used {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMax] > $x_low && [$inst_box xMin] < $x_high && abs([$inst_box yMin] - $pin_y) < 11 * $dbu} {
+        lappend used [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax]]
+      }
+    }
+  }
+
+  foreach inst $members {
+    set width [[$inst getMaster] getWidth]
+    set done 0
+    foreach entry [lsort -integer -index 0 $rows] {
+      set row [lindex $entry 1]
+      set row_y [[$row getBBox] yMin]
+      set site [[$row getSite] getWidth]
+      set row_x [[$row getBBox] xMin]
+      set start [expr {$row_x + (($x_low - $row_x + $site - 1) / $site) * $site}]
+      for {set x $start} {$x + $width <= $x_high} {incr x $site} {
+        set free 1
+        foreach taken $used {
+          lassign $taken taken_low taken_y taken_high
+          if {$taken_y == $row_y && $x < $taken_high + $site && $x + $width + $site > $taken_low} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $row_y
+          $inst setPlacementStatus FIRM
+          lappend used [list $x $row_y [expr {$x + $width}]]
+          set done 1
+          break
+        }
+      }
+      if {$done} {
+        break
+      }
+    }
+    if {!$done} {
+      error "no room beside $port for [$inst getName]"
+    }
+  }
+  puts "beside $port: [llength $members] cells"
+}
+
+set skid_control {*.in_ready* *.out_valid* *.skid_valid* *.head_held* *.skid_held* *_gate.u_cell}
+foreach {port skid} {fab_wb_ready u_wb/u_out_skid st_out_ready u_stat/u_out_skid} {
+  place_beside_pin $port [lmap pattern $skid_control {string cat $skid $pattern}]
+}
+
 write_db $out/3_pdn.odb
