@@ -68,6 +68,8 @@ dict for {name net} $changed {
 global_route -end_incremental
 
 set_thread_count $::env(FLOW_THREADS)
-detailed_route -output_drc $out/5_4_eco_drc.rpt -verbose 1
+# the routed database is nearly clean, so the repair is bounded: a marker that survives 20 passes
+# is left for the record rather than chased for the full 64
+detailed_route -output_drc $out/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
 global_connect
 write_db $out/5_4_eco.odb
