@@ -723,4 +723,4 @@ as an ECO on the frozen design.
    * - (revert of ``5ab852e``)
      - The clock gates of the skid buffer's data registers are restored.
      - With load enables the placed top missed setup by 297.6 ps after
-       repair, against 15.6 ps with the gates (``runs/top_clock.rst``).
+       repair, against 4.25 ps with the gates (``runs/top_clock.rst``).
