@@ -161,7 +161,30 @@ stage reads:
      - 53%
      - 54%
 
-Detailed routing and the ECO stage, which repairs against the extracted
-parasitics, have not been run. A partial placement blockage over the passages
-above the inner SRAMs, to keep them for the crossing wiring, is the next
-change to judge at global route.
+A partial placement blockage over the passages above the inner SRAMs, to
+keep them for the crossing wiring, was not tried.
+
+Clock tree with the memories on free leaves
+-------------------------------------------
+
+Reading the tree of the sixth route showed one row-buffer SRAM hung on the
+nearest leaf of a gated branch, the accumulator's, so that the memory lost
+its clock whenever that gate was closed. The clock stage now hangs each
+memory on the nearest leaf of the ungated tree only (commit ``cda8b2b``).
+The rerun gave setup -2.13 ps and hold +14.76 ps after the tree, and a
+global route with no overflow at setup -48.2 ps (TNS -650 ps), hold -4.35 ps
+and 790 hold buffers.
+
+First detailed route
+--------------------
+
+The first detailed route of that design, on eight threads with no limit on
+its passes, brought the markers down quickly and then stalled on one::
+
+    pass      0     1     2     3     4     5     6     7     8     9    10    11    12    13    14
+    markers 14729  2570  1870  204   102   96    66    63    33    29    21    10    9     9     2
+
+One marker stayed from about the twentieth pass on, and pass 53 ran for more
+than 70 minutes before the run was stopped. The stage now ends after 30
+passes (commit of this record) and leaves whatever remains to the ECO stage,
+which routes again after its repairs and ends after 20 passes.
