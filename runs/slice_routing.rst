@@ -186,5 +186,5 @@ its passes, brought the markers down quickly and then stalled on one::
 
 One marker stayed from about the twentieth pass on, and pass 53 ran for more
 than 70 minutes before the run was stopped. The stage now ends after 30
-passes (commit of this record) and leaves whatever remains to the ECO stage,
+passes (commit ``8e5ca21``) and leaves whatever remains to the ECO stage,
 which routes again after its repairs and ends after 20 passes.
