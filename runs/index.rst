@@ -17,6 +17,7 @@ most runs; each row names its state.
      - stage reached
      - WNS (ps)
      - TNS (ps)
+     - hold (ps)
      - overflow
      - DRC
      - cell area (um2)
@@ -27,6 +28,7 @@ most runs; each row names its state.
      - placement, no setup repair
      - -283.9
      - -64,001
+     - ideal clock
      - not routed
      - not routed
      - 5,891 (synthesis)
@@ -37,6 +39,7 @@ most runs; each row names its state.
      - placement with setup repair
      - -106.0
      - -835
+     - ideal clock
      - not routed
      - not routed
      - 5,859 (synthesis)
@@ -47,6 +50,7 @@ most runs; each row names its state.
      - placement with setup repair
      - +3.6
      - 0
+     - ideal clock
      - not routed
      - not routed
      - 5,911 (synthesis)
@@ -57,6 +61,7 @@ most runs; each row names its state.
      - placement with setup repair
      - -58.9
      - not kept
+     - ideal clock
      - not routed
      - not routed
      - not kept
@@ -67,6 +72,7 @@ most runs; each row names its state.
      - placement with setup repair
      - -86.2
      - -827
+     - ideal clock
      - not routed
      - not routed
      - 9,003 (synthesis, top's own)
@@ -78,6 +84,7 @@ most runs; each row names its state.
      - placement with setup repair
      - +4.66
      - 0
+     - ideal clock
      - not routed
      - not routed
      - 6,004 (synthesis)
@@ -88,6 +95,7 @@ most runs; each row names its state.
      - placement with setup repair
      - -16.24
      - -85.3
+     - ideal clock
      - 9 in a trial global route
      - not routed
      - 8,963 (synthesis, top's own)
@@ -99,6 +107,7 @@ most runs; each row names its state.
      - global route, stopped
      - -0.22 after the tree
      - not run
+     - not run
      - 52,163 after 2 iterations
      - not routed
      - 12,864 (cells and macros)
@@ -108,6 +117,7 @@ most runs; each row names its state.
      - commit d2df455, SRAMs at the ends, row-free channels, M2 0.45
      - global route
      - -0.25 after the tree
+     - not run
      - not run
      - 54 after 100 iterations
      - not routed
@@ -119,6 +129,7 @@ most runs; each row names its state.
      - global route with repair
      - -0.25
      - -0.2
+     - -210 at the SRAM inputs before repair
      - 0
      - not routed
      - not kept
@@ -129,6 +140,7 @@ most runs; each row names its state.
      - global route with repair
      - -0.51
      - -0.5
+     - +15.0
      - 0
      - not routed
      - 12,856 (cells and macros, after the tree)
@@ -139,6 +151,7 @@ most runs; each row names its state.
      - global route after repair, stopped at overflow
      - -0.51
      - -0.5
+     - not kept
      - 30 after 100 iterations
      - not routed
      - not kept
@@ -149,6 +162,7 @@ most runs; each row names its state.
      - global route after repair
      - -30.40
      - -1,117
+     - -6.05
      - 0
      - not routed
      - 12,952 (cells and macros)
@@ -159,6 +173,7 @@ most runs; each row names its state.
      - placement with setup repair
      - -15.65
      - -27.8
+     - ideal clock
      - not routed
      - not routed
      - not kept
@@ -169,6 +184,84 @@ most runs; each row names its state.
      - clock tree with repair
      - -250 during repair
      - see record
+     - -147.5 after repair
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - slice route 7
+     - arn_slice
+     - commit cda8b2b, memories on free leaves of the tree
+     - global route after repair
+     - -48.22
+     - -650.3
+     - -4.35
+     - 0
+     - not routed
+     - 12,944 (cells and macros)
+     - 54%
+   * - slice route 8
+     - arn_slice
+     - the same database
+     - detailed route, stopped after pass 53
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 marker from pass 20
+     - not kept
+     - not kept
+   * - top place 5
+     - leoben_arn
+     - commit dc10129, output skids fixed beside their pins
+     - placement with setup repair
+     - -4.25
+     - -6.3
+     - ideal clock
+     - not routed
+     - not routed
+     - 114,734 (cells and slices)
+     - 70%
+   * - top clock 2
+     - leoben_arn
+     - commit 57e6a8d, stock tree from the ports
+     - clock tree, stopped in round 1
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - top clock 3
+     - leoben_arn
+     - padding to the later of both targets
+     - clock tree, repair stopped
+     - -261.7 before repair
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - top clock 4
+     - leoben_arn
+     - commit 5ab852e, load-enable skids
+     - clock tree with repair
+     - -347.7 before repair
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - top clock 5
+     - leoben_arn
+     - commit dc10129, gates restored
+     - clock tree with repair
+     - -97.5
+     - not kept
+     - -60.6
      - not routed
      - not routed
      - not kept
@@ -176,5 +269,5 @@ most runs; each row names its state.
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
-``top_final_placement.rst`` and ``slice_routing.rst``, with the pictures ``arn_slice_place.png`` and
+``top_final_placement.rst``, ``slice_routing.rst`` and ``top_clock.rst``, with the pictures ``arn_slice_place.png`` and
 ``leoben_arn_place.png``.
