@@ -293,15 +293,17 @@ foreach inst $trunk_cells {
 }
 puts "trunk and tap buffers: [llength $trunk_cells]"
 
-# trees on the taps and on every gated net, in SLVT buffers; the names are joined, since the tree
-# builder splits the list itself and the escaped brackets must reach it unquoted
+# Trees on the taps and on every gated net, in SLVT buffers. The names are joined, since the tree
+# builder splits the list itself and the escaped brackets must reach it unquoted. Without a buffer
+# every 50 um, the gated tap's net to the east column ran 400 um from one buffer and took 107 ps,
+# and the latest registers reached 603 ps.
 set tree_nets [list $free_net $gate_net $axi_tap]
 foreach iterm $gate_pins {
   lappend tree_nets [output_net [$iterm getInst]]
 }
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -buf_list $tree_buffers \
   -root_buf $tap_buffer -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -dont_use_dummy_load
+  -dont_use_dummy_load -distance_between_buffers 50
 detailed_placement
 set_propagated_clock [all_clocks]
 
