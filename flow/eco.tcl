@@ -13,8 +13,24 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
   + [sta::max_fanout_violation_count]}]
 puts "routed: setup [format %.2f [sta::time_sta_ui $setup_slack]] ps, hold [format %.2f [sta::time_sta_ui $hold_slack]] ps, $electrical electrical violations"
 
+# nets that the route left with a marker are routed again as well
+set marked {}
+set markers [open $out/5_3_route_drc.rpt]
+foreach line [split [read $markers] \n] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marked [$net getName] $net
+      }
+    }
+  }
+}
+close $markers
+puts "nets with a marker: [dict size $marked]"
+
 # nothing to mend: the routed database goes on as it is
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![dict size $marked]} {
   write_db $out/5_4_eco.odb
   exit
 }
@@ -30,7 +46,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 5
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+# the margin covers the assembled design, where hold inside a slice reads a few ps worse
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
 # unchanged cells stay where they are while the new ones are legalized
 set locked {}
@@ -46,7 +63,7 @@ foreach inst $locked {
 }
 filler_placement $fill_cells
 
-set changed {}
+set changed $marked
 foreach inst [$block getInsts] {
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
   if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
