@@ -188,3 +188,22 @@ One marker stayed from about the twentieth pass on, and pass 53 ran for more
 than 70 minutes before the run was stopped. The stage now ends after 30
 passes (commit ``8e5ca21``) and leaves whatever remains to the ECO stage,
 which routes again after its repairs and ends after 20 passes.
+
+Second detailed route
+---------------------
+
+The same database, routed again on eight threads and stopped after 30
+passes, took 48 minutes (39 of them in the passes) and ended on one marker::
+
+    pass      0      1     2     3    4    5    6    7    8    9   10   11   12   13   14   16 to 30
+    markers 10428  2364  1749  202   82   96   59   63   33   29   21   10    9    9    2    1
+
+    violation type: Short
+        srcs: net:net12491 net:VSS
+        bbox = (47.5880, 111.2280) - (47.6920, 111.2400) on Layer M4
+
+The short lies at the top of the passage above the west inner SRAM, where
+the global route had crowded before. The router reported 358,250 um of wire,
+554,836 vias and no antenna violation. The ECO stage now routes every net
+named in the route's marker report again, together with the nets of the
+cells it adds or changes.
