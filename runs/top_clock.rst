@@ -131,9 +131,9 @@ handshake registers fixed beside their pins, the placed top reached setup
    * - hold after repair, fast
      - -147.5 ps
      - -60.6 ps (clk), -21.9 ps (axi_clk)
-   * - hold buffers
+   * - cells added by hold repair
      - 17,429
-     - 755
+     - 18,473 (the tool's message counts 755)
    * - delay buffers in the trees
      - 320
      - 976
@@ -143,8 +143,72 @@ remaining setup paths are the fabric partial input to its skid data
 registers, ``fab_wb_ready`` to its head gate, and ``rst_n`` to the AXI read
 data registers. Hold repair found 15,620 failing endpoints, mostly scan
 inputs between neighbours of a chain on different branches, and stopped
-after 755 buffers with -60.6 ps left. Ten slew misses of up to a few ps
+after adding 18,473 cells with -60.6 ps left. Ten slew misses of up to a few ps
 remain. The top's latest register, at 603.4 ps, is 8.4 ps over the cap of
 595 ps; the slice flops reach at most about 584 ps (pin 352 ps plus the
 slice tree's 232 ps). Global routing, detailed routing and GDS of the top
 have not been run on this tree.
+
+Sixth run: a buffer every 50 um
+-------------------------------
+
+The latest registers of the fifth run were the fabric partial skid's, and
+their clock path showed two stages of over 100 ps each::
+
+    clkbuf_1_1_2_clk_tap_gated   (380,133)  248 ps
+    clkbuf_leaf_12_clk_tap_gated (319,141)  355 ps   net of 408 um to seven loads
+    u_ingress/u_part_skid.u_head_gate (334,127)  387 ps
+    clkbuf_1_1_1_..._head_clock  (421,127)  464 ps
+    clkbuf_leaf_9_..._head_clock (527,102)  565 ps   net of 196 um
+
+The tree builder had left the upper levels of the gated tap's tree and of the
+skid gates' trees as single nets across the top, one of them from the centre
+to the east column. With a buffer at most every 50 um of such a net
+(``-distance_between_buffers 50``, commit ``4270c36``), on the same
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth run
+     - sixth run
+   * - top's clk registers before padding, 99th percentile, slow
+     - 564.0 ps
+     - 523.2 ps
+   * - register target (trunk and slice tree)
+     - 566.2 ps (352.8 and 213.4)
+     - 524.4 ps (311.0 and 213.4)
+   * - top's clk registers after padding, slow
+     - 550.2 to 603.4 ps, mean 565.6
+     - 506.0 to 564.7 ps, mean 522.5
+   * - the same, fast
+     - 370.3 to 434.1 ps, mean 392.4
+     - 346.9 to 414.7 ps, mean 367.9
+   * - port registers from the mean, slow
+     - -15.1 to +37.8 ps
+     - -16.6 to +42.2 ps
+   * - delay buffers
+     - 976
+     - 869
+   * - endpoints failing hold before repair
+     - 15,620
+     - 15,333
+   * - cells added by hold repair
+     - 18,473
+     - 17,748
+   * - setup after repair, slow
+     - -97.5 ps
+     - -89.7 ps (TNS -3,833 ps)
+   * - hold after repair, fast
+     - -60.6 ps
+     - -54.4 ps
+
+Every register is now inside the cap of 595 ps. Moving each clock gate to
+the centre of its registers was tried on the same placement and changed
+none of these figures by more than 4 ps, so it was not kept. The hold misses
+before repair are as many as before: they are scan inputs between chain
+neighbours on different branches, where 5% of derate on about 400 ps of
+unshared tree at the fast corner exceeds the flop-to-flop delay. The port
+registers that run up to 42 ps after the mean are outside the 30 ps that
+the plan allows them, and are the next item for this stage.
