@@ -233,8 +233,14 @@ $(arn_slice_VIEWS) &: $(arn_slice_DIR)/views.hash
 	    FLOW_SPEF=$(arn_slice_DIR)/6_final.spef FLOW_SDC=$(arn_slice_SDC) \
 	    $(FLOW_OPENROAD) -log $(arn_slice_DIR)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
+
+# the top is placed and routed against the abstract of the slice's clock stage, so the routed slice
+# must have the same one; this fails make layouts, but not the top's later stages
+.PHONY: check-abstract
+check-abstract: $(arn_slice_VIEWS) $(arn_slice_EARLY)
 	cmp $(arn_slice_DIR)/views/arn_slice.lef $(arn_slice_DIR)/early/arn_slice.lef || \
-	  { echo "the routed slice's abstract differs from the one the top was placed with"; exit 1; }
+	  { diff $(arn_slice_DIR)/views/arn_slice.lef $(arn_slice_DIR)/early/arn_slice.lef | head -4; \
+	    echo "the routed slice's abstract differs from the one the top was placed with"; exit 1; }
 
 # checks that CI runs on the slice: constraints, macros and supplies after global placement, and the
 # placed design against the floorplan and scan targets; both run, and either fails the target

@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-slice signoff-top layouts
 
-layouts: $(arn_slice_DIR)/6_final.gds $(arn_slice_VIEWS) $(leoben_arn_DIR)/6_final.gds
+layouts: $(arn_slice_DIR)/6_final.gds $(arn_slice_VIEWS) $(leoben_arn_DIR)/6_final.gds check-abstract
 
 signoff-slice: $(arn_slice_DIR)/6_final.gds
 	signoff run signoff/arn_slice.toml -j $(SIGNOFF_JOBS)
