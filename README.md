@@ -15,17 +15,21 @@ egress SRAMs in the west column.
 
 ## Status
 
-The design is not signed off. RTL is frozen at commit `3fcafc5`; later RTL
-changes need a reason from a report, a review or a failing test. The slice
-has been taken through its clock tree and global routing on its final
-floorplan: both the route of the placed design and the route of the repaired
-design end with no overflow, the second at setup -30.4 ps and hold -6.1 ps
-(`runs/slice_routing.rst`). Detailed routing, the ECO stage, GDS and views
-follow in the same flow and have not been run. The top is placed on the final slice
-outline and its first clock tree misses setup (`runs/top_clock.rst`). The
-full `signoff run` has not been made at either level, so no GDS exists yet.
-Layout figures come from the flow of commits `f6834de` to `227c3d0` on the
-RTL of `3fcafc5`; bench, coverage and mutant figures from commit `e37a6f9`.
+The design is not signed off. RTL is frozen at commit `3fcafc5`; two later
+changes to the top's skid buffers, each with its reason, are listed in
+`doc/plan.rst` (RTL freeze). Figures below come from the flow of commits
+`4270c36` to `5b11032` on the RTL of `dc10129`; bench, coverage and mutant
+figures from the signoff run on that layout.
+
+The slice has been taken to GDS. Its routed layout meets setup (+1.43 ps)
+and hold (+7.45 ps) in signoff at every corner, and passes 24 of 27
+signoff checks, among them slack, electrical, routing, LVS as far as the
+kit allows, equivalence, the bench on the final netlist, coverage and
+mutants. Static IR drop, the clock slew at 25 register pins and 27 V1
+corner-spacing markers fail (`runs/slice_signoff.rst`). The top's clock
+stage now keeps every register inside the insertion cap
+(`runs/top_clock.rst`); its routing, GDS and signoff run follow on the
+same flow.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -37,32 +41,33 @@ Closed:
 - Scan stitched by location (four chains a slice, nine at the top, one of
   them for the `axi_clk` flops); the shift simulation flushes all 4 slice
   chains and all 9 top chains of the flow's placed netlists.
-- The slice's clock tree (mean insertion 213 ps) and a global route of the
-  slice with no overflow.
+- The slice through detailed routing, ECO, GDS and views, with timing met
+  and 54% utilization (`make check-utilization`: 53.73%).
 - Coverage at 100% of lines and branches at both levels, in CI.
 - The project's own checks (Vt mix, utilization, channels, latencies, a
   four-state reset simulation, scan shift, flat timing with per-port slice
   budgets, insertion and skew), each seen to fail on a bad input.
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- The slice's detailed route, ECO (setup -30.4 ps, hold -6.1 ps and four
-  slew misses after global routing), GDS and views, and its full signoff run.
-- The top's clock tree: the first run of the trunk and H script left setup
-  at -250 ps on clock-gate enables in the ingress skids; routing and GDS of the
-  top follow it.
+- The slice's static IR drop (0.54% on VDD, 0.87% on VSS against 0.4%),
+  clock slew at the gamma store (164 ps at the typical corner against
+  60 ps) and 27 V1.S.3 markers.
+- The routed slice's abstract reaches 0.18 um further south than the clock
+  stage's abstract that the top was built with (`make check-abstract`
+  fails).
+- The top's detailed route, ECO, GDS and signoff run; the top's port
+  registers reach up to 42 ps after their clock's mean arrival, against
+  30 ps in the plan.
 - Flat timing of the assembled design and the rebudget of the slice
   constraints, which need both routed levels.
 - The top has about 53,400 logic cells after synthesis, against 45,000
   allowed by the size check (1.5 times the ceiling of 30,000).
-- Mutants at the top are 26 of 30, exactly at the bar: one mutant in the
-  accumulator's adder cannot change any output, and it counts as a survivor
-  when its proof does not finish in time.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice WNS -30.4 ps, hold -6.1 ps at global route after repair; top WNS -15.65 ps at placement, -244 ps after its first clock tree | `runs/slice_routing.rst`, `runs/top_clock.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff: setup +1.43 ps, hold +7.45 ps; top after its clock tree: setup -89.7 ps, hold -54.4 ps | `runs/slice_signoff.rst`, `runs/top_clock.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
 | row interval | at most 128 cycles | 128 | `make check-latency` |
@@ -70,18 +75,18 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
 | slice size | about 26,000 cells | 46,505 cells after synthesis | `build/arn_slice/vt_mix.txt` |
 | top size | about 15,000 cells, ceiling 30,000 | about 53,400 logic cells after synthesis | open |
-| SLVT share | at most 25% of cells | slice 0.0%, top 0.3%, whole design 0.1% at placement | `make check-vt-mix` |
-| slice utilization | 54% | 54% at global route after repair (cells, taps and macros) | `runs/slice_routing.rst` |
+| SLVT share | at most 25% of cells | routed slice 2.0%; top 0.1% at placement | `build/*/6_final_vt.txt` |
+| slice utilization | 54% | 53.73% on the routed slice | `make check-utilization` |
 | channels between slices | at most 12 um | 11.98 um at placement | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
-| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice global route on M2-M5 with no overflow | `runs/slice_routing.rst` |
-| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213 ps mean, flop spread 53 ps (placement estimate); top trunk 227 ps to the slice pins | `runs/slice_routing.rst` |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | not run | |
+| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M1-M5 with no marker after the ECO; top global route on M2-M7 with no overflow | `runs/slice_signoff.rst` |
+| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213 ps mean; top `clk` registers 506 to 565 ps, `axi_clk` 521 to 529 ps (placement estimate) | `runs/top_clock.rst` |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.54% VDD, 0.87% VSS; top not run | `runs/slice_signoff.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
 | scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (placed netlists) | `make scan-shift` |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | CI signoff |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | signoff |
 
 Figures that rest on ideal clocks, on placement estimates of the wires or on
 the fakeram models, which have only a typical timing view, are estimates.
