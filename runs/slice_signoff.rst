@@ -64,9 +64,12 @@ workload. The three misses are listed in ``signoff/pending``:
 
 - The static drop is worst under clock-tree buffers, between the M3 and M5
   straps. The grid has not yet been set from this map.
-- The 25 register pins with a slow clock edge all sit at the gamma store,
-  beside the register file, on two gated leaf nets. Their routed wiring
-  has not been read yet.
+- The 25 register pins with a slow clock edge all sit at the gamma store.
+  The tree builder put registers on both sides of the register file into
+  one leaf, and the routed leaf net runs 98.6 um on M3 and 25.3 um on M2
+  around the macro, for pins within a 25 um box. The tree builder's
+  obstruction-aware mode or a leaf for each side of the macro is the next
+  change to judge at the clock stage.
 - The V1 corner spacing is a rule of the deck that the router does not
   model.
 
