@@ -62,8 +62,12 @@ Every other check passed, among them slack in both modes at every corner
 netlist, coverage and mutants. The power check read 48.4 mW on the
 workload. The three misses are listed in ``signoff/pending``:
 
-- The static drop is worst under clock-tree buffers, between the M3 and M5
-  straps. The grid has not yet been set from this map.
+- The static drop is local to the M1 rails under the tree's BUFx16f
+  buffers. On VSS the worst point, 6.1 mV, lies under two of them placed
+  side by side (``clkbuf_4_4_0_clk_regs`` and ``clkbuf_4_5_0_clk_regs`` at
+  38.0, 97.7 um), and the next cell reads 4.1 mV. The VDD worst point is
+  also a tree buffer. Rails on M2 beside those on M1, or padding around the
+  tree's buffers, are the changes to judge.
 - The 25 register pins with a slow clock edge all sit at the gamma store.
   The tree builder put registers on both sides of the register file into
   one leaf, and the routed leaf net runs 98.6 um on M3 and 25.3 um on M2
