@@ -266,8 +266,63 @@ most runs; each row names its state.
      - not routed
      - not kept
      - not kept
+   * - slice route 9
+     - arn_slice
+     - commit 8e5ca21, route bounded at 30 passes
+     - detailed route
+     - -36.44 (extracted)
+     - not kept
+     - -3.56 (extracted)
+     - 0
+     - 1 short (M4)
+     - 12,944 (cells and macros)
+     - 54%
+   * - slice final
+     - arn_slice
+     - commit 5b11032, ECO on the routed slice
+     - GDS and views, signoff run
+     - +1.43
+     - 0
+     - +7.45
+     - 0
+     - 0 (router); 27 V1.S.3 in signoff
+     - 12,948 (cells and macros)
+     - 53.73%
+   * - top clock 6
+     - leoben_arn
+     - commit 4270c36, a buffer every 50 um in the trees
+     - clock tree with repair
+     - -89.7
+     - -3,833
+     - -54.4
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - top route 1
+     - leoben_arn
+     - the fifth clock run
+     - global route, stopped in repair
+     - -144.3 before repair
+     - -38,371 before repair
+     - -153.6 before repair
+     - 0
+     - not routed
+     - not kept
+     - not kept
+   * - top route 2
+     - leoben_arn
+     - the sixth clock run
+     - global route, repair running
+     - -327.9 before repair
+     - -99,796 before repair
+     - -233.5 before repair
+     - 0
+     - not routed
+     - not kept
+     - not kept
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
-``top_final_placement.rst``, ``slice_routing.rst`` and ``top_clock.rst``, with the pictures ``arn_slice_place.png`` and
-``leoben_arn_place.png``.
+``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst`` and ``top_clock.rst``, with the pictures ``arn_slice_place.png``,
+``leoben_arn_place.png`` and ``arn_slice_final.png``.
