@@ -71,9 +71,31 @@ workload. The three misses are listed in ``signoff/pending``:
 - The 25 register pins with a slow clock edge all sit at the gamma store.
   The tree builder put registers on both sides of the register file into
   one leaf, and the routed leaf net runs 98.6 um on M3 and 25.3 um on M2
-  around the macro, for pins within a 25 um box. The tree builder's
-  obstruction-aware mode or a leaf for each side of the macro is the next
-  change to judge at the clock stage.
+  around the macro, for pins within a 25 um box. The register file blocks
+  M1 to M4 and M5 runs north-south, so no wire of the slice can cross it
+  east-west. Two settings of the tree builder were tried on the placed
+  slice and judged by the clock slew after a global route (slow corner,
+  own script, not committed):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - tree builder
+       - worst clock slew
+       - register pins over 50 ps
+     * - as built (clusters of 12 within 20 um)
+       - 183.5 ps, gamma operand registers
+       - 46
+     * - ``-obstruction_aware``
+       - 183.5 ps, unchanged
+       - 46
+     * - clusters within 10 um
+       - 139.6 ps, gamma first-word registers
+       - 52
+
+  Neither keeps a leaf to one side of the macro, so the clock stage needs
+  a step of its own that gives the registers beyond the macro a leaf
+  buffer of their own.
 - The V1 corner spacing is a rule of the deck that the router does not
   model.
 
