@@ -27,6 +27,74 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# A macro blocks M1 to M4 and M5 runs north-south, so no slice wire crosses a macro east-west. Registers
+# beside a macro on the far side from their leaf buffer get a buffer of their own, because the shared
+# leaf net ran 99 um around the register file for registers within 25 um of each other.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach box $macro_boxes {
+    if {$driver_y >= [$box yMax] || $driver_y <= [$box yMin]} {
+      continue
+    }
+    set far {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {$y < [$box yMax] && $y > [$box yMin] && (($driver_x < [$box xMin] && $x > [$box xMax]) || ($driver_x > [$box xMax] && $x < [$box xMin]))} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set driver_inst [$driver getInst]
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] [$driver_inst getName]_far]
+    $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+    set output [odb::dbNet_create $block [$net getName]_far]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split_leaves
+    puts "[llength $far] registers of [$net getName] beyond a macro moved to [$buffer getName]"
+    break
+  }
+}
+puts "leaves split at a macro: $split_leaves"
+detailed_placement
+
 # memories on the nearest leaf of the free tree: a gated leaf would stop their clock, and one memory
 # of an earlier run was hung on an accumulator's gated branch
 set free_leaves {}

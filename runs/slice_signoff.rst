@@ -93,9 +93,19 @@ workload. The three misses are listed in ``signoff/pending``:
        - 139.6 ps, gamma first-word registers
        - 52
 
-  Neither keeps a leaf to one side of the macro, so the clock stage needs
-  a step of its own that gives the registers beyond the macro a leaf
-  buffer of their own.
+     * - registers beyond a macro on a leaf buffer of their own
+       - 102.1 ps at the register file's read clock pin, 75.8 ps at a
+         register of the rescale multiplier
+       - 2
+
+  Neither setting keeps a leaf to one side of the macro. The clock stage
+  now gives the registers that lie beside a macro, on the far side from
+  their leaf buffer, a copy of that buffer of their own (commit of this
+  record); on the placed slice it split seven leaves of the gamma store,
+  and the slice tree's mean insertion stayed at 213.5 ps. The register
+  file's read clock pin and one register of the rescale multiplier, at
+  62.9 ps and 60.7 ps in the signoff run, remain to be read. The slice
+  has not been routed with this step.
 - The V1 corner spacing is a rule of the deck that the router does not
   model.
 
