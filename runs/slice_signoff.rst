@@ -100,8 +100,8 @@ workload. The three misses are listed in ``signoff/pending``:
 
   Neither setting keeps a leaf to one side of the macro. The clock stage
   now gives the registers that lie beside a macro, on the far side from
-  their leaf buffer, a copy of that buffer of their own (commit of this
-  record); on the placed slice it split seven leaves of the gamma store,
+  their leaf buffer, a copy of that buffer of their own (commit
+  ``e79569b``); on the placed slice it split seven leaves of the gamma store,
   and the slice tree's mean insertion stayed at 213.5 ps. The register
   file's read clock pin and one register of the rescale multiplier, at
   62.9 ps and 60.7 ps in the signoff run, remain to be read. The slice
