@@ -50,14 +50,21 @@ Closed:
 
 Open (each is listed in `signoff/pending` where signoff judges it):
 - The slice's static IR drop (0.54% on VDD, 0.87% on VSS against 0.4%),
-  clock slew at the gamma store (164 ps at the typical corner against
-  60 ps) and 27 V1.S.3 markers.
+  local to the M1 rails under the clock tree's largest buffers.
+- Clock slew at the gamma store (164 ps at the typical corner against
+  60 ps): a leaf net ran around the register file. The clock stage now
+  gives the registers beyond a macro their own leaf buffer (commit
+  `e79569b`, 2 register pins over 50 ps at global route against 46); the
+  slice has not been routed with it.
+- 27 V1.S.3 markers in the routed slice.
 - The routed slice's abstract reaches 0.18 um further south than the clock
   stage's abstract that the top was built with (`make check-abstract`
   fails).
-- The top's detailed route, ECO, GDS and signoff run; the top's port
-  registers reach up to 42 ps after their clock's mean arrival, against
-  30 ps in the plan.
+- The top's detailed route, ECO, GDS and signoff run. Its global route
+  ends without overflow, but only after many rounds of congestion
+  iterations (about 40 minutes), and the setup repair that follows ran for
+  over two hours without finishing. The top's port registers reach up to
+  42 ps after their clock's mean arrival, against 30 ps in the plan.
 - Flat timing of the assembled design and the rebudget of the slice
   constraints, which need both routed levels.
 - The top has about 53,400 logic cells after synthesis, against 45,000
