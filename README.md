@@ -63,7 +63,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 - The top's detailed route, ECO, GDS and signoff run. Its global route
   ends without overflow, but only after many rounds of congestion
   iterations (about 40 minutes), and the setup repair that follows ran for
-  over two hours without finishing. The top's port registers reach up to
+  over two hours without finishing (`runs/top_routing.rst`). The top's port registers reach up to
   42 ps after their clock's mean arrival, against 30 ps in the plan.
 - Flat timing of the assembled design and the rebudget of the slice
   constraints, which need both routed levels.
