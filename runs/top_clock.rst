@@ -204,7 +204,9 @@ placement:
      - -60.6 ps
      - -54.4 ps
 
-Every register is now inside the cap of 595 ps. Moving each clock gate to
+Every register is now inside the cap of 595 ps on the stage's own estimate
+of the clock wires, which assumes M5; the routed wires are slower
+(``top_routing.rst``). Moving each clock gate to
 the centre of its registers was tried on the same placement and changed
 none of these figures by more than 4 ps, so it was not kept. The hold misses
 before repair are as many as before: they are scan inputs between chain

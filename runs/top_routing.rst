@@ -42,6 +42,32 @@ before repair read:
 The stage's setup repair then ran for over two hours on four threads
 without finishing, so the second global route, the detailed route, the ECO
 stage and GDS of the top were not reached. The same first route on the
-fifth clock run read -144.3 ps before repair, so the sixth tree's
-placement-level gains did not hold once the wires were routed; the paths
-behind the -327.9 ps were not read before the run had to stop.
+fifth clock run read -144.3 ps before repair.
+
+The same route, repeated outside the flow on that database, gave the paths
+behind these figures. The worst run from ``rst_n`` to the AXI read data
+registers (-327.9 ps), from the link skid to the residual skid's head gate
+(-262.3 ps), from ``fab_wb_ready`` to the write-back head gate (-247.3 ps)
+and from ``fab_part_data`` to its skid registers (-220.9 ps). The clock
+reaches the link skid's registers at 836 ps, against 565 ps at most in the
+clock stage's estimate and the cap of 595 ps::
+
+     12   72.74   33.41  135.43  370.31 ^ clkbuf_1_0_1_clk_tap_gated/Y (BUFx16f_ASAP7_75t_SL)
+      1    2.44   49.06  274.79  645.09 ^ clk_delay_753/Y (BUFx4_ASAP7_75t_SL)
+     ...
+                  17.69    3.84  836.33 ^ u_ingress/u_link_skid.out_data[257]$_DFF_P_/CLK
+
+One net of the gated tap's tree, 72.7 fF on twelve loads, takes 275 ps
+from its buffer to a delay buffer in the west column once its wires are
+routed. The clock stage estimates clock wires with the resistance of M5,
+while the global route put this net on whatever layers it found, so the
+upper levels of the top's trees are far slower than the stage measured.
+Routing the clock nets on the upper layers, and buffering the trees more
+closely, are the changes for the next clock run; every timing figure of
+the top after its clock stage rests on this estimate until then.
+
+A detailed route of that first global route, outside the flow on six
+threads, took about 65 minutes for its first pass and reached 27,344
+markers at 80% of it, so a detailed route of the top is a matter of hours
+at the present congestion.
+

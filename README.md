@@ -27,9 +27,10 @@ signoff checks, among them slack, electrical, routing, LVS as far as the
 kit allows, equivalence, the bench on the final netlist, coverage and
 mutants. Static IR drop, the clock slew at 25 register pins and 27 V1
 corner-spacing markers fail (`runs/slice_signoff.rst`). The top's clock
-stage now keeps every register inside the insertion cap
-(`runs/top_clock.rst`); its routing, GDS and signoff run follow on the
-same flow.
+stage keeps every register inside the insertion cap on its own estimate
+(`runs/top_clock.rst`), but not once the clock wires are routed
+(`runs/top_routing.rst`); its detailed routing, GDS and signoff run have
+not been reached.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -63,8 +64,12 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 - The top's detailed route, ECO, GDS and signoff run. Its global route
   ends without overflow, but only after many rounds of congestion
   iterations (about 40 minutes), and the setup repair that follows ran for
-  over two hours without finishing (`runs/top_routing.rst`). The top's port registers reach up to
-  42 ps after their clock's mean arrival, against 30 ps in the plan.
+  over two hours without finishing (`runs/top_routing.rst`). Once routed, one net of the
+  top's gated clock tree takes 275 ps, and the link skid's registers are
+  clocked at 836 ps against the cap of 595 ps: the clock stage estimates
+  clock wires on M5, and the route did not keep them there. The top's port
+  registers reach up to 42 ps after their clock's mean arrival, against
+  30 ps in the plan.
 - Flat timing of the assembled design and the rebudget of the slice
   constraints, which need both routed levels.
 - The top has about 53,400 logic cells after synthesis, against 45,000
@@ -87,7 +92,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | channels between slices | at most 12 um | 11.98 um at placement | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
 | routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M1-M5 with no marker after the ECO; top global route on M2-M7 with no overflow | `runs/slice_signoff.rst` |
-| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213 ps mean; top `clk` registers 506 to 565 ps, `axi_clk` 521 to 529 ps (placement estimate) | `runs/top_clock.rst` |
+| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213 ps mean; top `clk` registers 506 to 565 ps, `axi_clk` 521 to 529 ps on the clock stage's estimate; up to 836 ps after global routing | `runs/top_clock.rst`, `runs/top_routing.rst` |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.54% VDD, 0.87% VSS; top not run | `runs/slice_signoff.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
