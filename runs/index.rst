@@ -313,7 +313,7 @@ most runs; each row names its state.
    * - top route 2
      - leoben_arn
      - the sixth clock run
-     - global route, repair running
+     - global route, stopped in repair after three hours
      - -327.9 before repair
      - -99,796 before repair
      - -233.5 before repair
