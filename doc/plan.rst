@@ -634,7 +634,10 @@ and 16 mW of the top.
 
 The static drop of 2% per rail (12.6 mV) is shared as 0.4% (2.5 mV) inside the
 slice and 1.6% (10.1 mV) at the top, because the two drops add. The slice grid
-has M1 rails and M3 and M5 straps, with its supply pins on the M5 straps. The
+has M1 rails doubled on M2 and M3 and M5 straps, with its supply pins on the
+M5 straps. With M1 rails alone the slice dropped 0.87% on VSS, all of it on
+the rails under the clock tree's largest buffers, and the M2 rails halve the
+rail resistance (``runs/slice_signoff.rst``). The
 top grid has M1 rails, full M6 and M7 straps over the slices, and M8 and M9
 for power only, fed from a bump array on M9. A grid of this kind drops 1.3% at
 1.6 W/mm2 with bumps 50 um apart (Leoben-ARN design review, R4), and the drop

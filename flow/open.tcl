@@ -45,9 +45,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # routing layers of the level, once it has tracks: up to M5 in the slice and M7 in the top,
-# with M1 for cell pins
+# with M1 for cell pins; the clock nets above the leaves are kept from M4 up, since the wire
+# model above is M5 and a top branch routed on M3 took 275 ps
 if {[ord::get_db_block] ne "NULL" && [llength [[ord::get_db_block] getTrackGrids]]} {
-  set_routing_layers -signal M2-$::env(FLOW_TOP_LAYER) -clock M2-$::env(FLOW_TOP_LAYER)
+  set_routing_layers -signal M2-$::env(FLOW_TOP_LAYER) -clock M4-$::env(FLOW_TOP_LAYER)
 }
 
 if {[info exists ::env(FLOW_SDC)] && [ord::get_db_block] ne "NULL"} {

@@ -15,5 +15,23 @@ if {[info exists ::env(FLOW_SPEF)]} {
 write_timing_model -library_name ${::env(FLOW_DESIGN)}_$corner -cell_name $::env(FLOW_DESIGN) \
   $views/${::env(FLOW_DESIGN)}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(FLOW_DESIGN).lef
+  set lef $views/$::env(FLOW_DESIGN).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # blockages over the whole outline, because the occupied box grows with the routing by a
+  # fraction of a row, and the top is placed with the clock stage's abstract
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" \
+    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set obs_start [string first "  OBS" $text]
+  set head [string range $text 0 [expr {$obs_start - 1}]]
+  set tail [string range $text $obs_start end]
+  regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $tail $outline tail
+  set file [open $lef w]
+  puts -nonewline $file $head$tail
+  close $file
 }
