@@ -49,7 +49,9 @@ leoben_arn_MACRO_LIBS_TYPICAL := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $
 leoben_arn_PLACE_LIBS_SLOW := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/early/arn_slice_slow.lib
 leoben_arn_PLACE_LIBS_FAST := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/early/arn_slice_fast.lib
 
-FLOW_ROUTE_THREADS := 8
+# detailed routing and the ECO stage repeat exactly only at one thread count, so it is pinned per level
+arn_slice_ROUTE_THREADS := 8
+leoben_arn_ROUTE_THREADS := 12
 FLOW_PYTHON := $(or $(PYTHON_EXE),python3)
 FLOW_CELL_LEFS := $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FLOW_CELL_GDS := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -163,23 +165,22 @@ $$($(1)_DIR)/5_2_grt.odb: $$($(1)_DIR)/5_2_grt.hash
 	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_1_cts.odb FLOW_SDC=$$($(1)_SDC) \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_2_grt.log flow/global_route.tcl
 
-# detailed routing repeats exactly only at one thread count, so it is pinned
 $$($(1)_DIR)/5_3_route.hash: $$($(1)_DIR)/5_2_grt.odb FORCE
-	$(FLOW_STAMP) $$@ flow/route.tcl $(FLOW_COMMON) $$< $$($(1)_DIR)/5_2_route.guide -- $(FLOW_ROUTE_THREADS)
+	$(FLOW_STAMP) $$@ flow/route.tcl $(FLOW_COMMON) $$< $$($(1)_DIR)/5_2_route.guide -- $$($(1)_ROUTE_THREADS)
 $$($(1)_DIR)/5_3_route.odb: $$($(1)_DIR)/5_3_route.hash
 	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_2_grt.odb FLOW_GUIDES=$$($(1)_DIR)/5_2_route.guide \
-	  FLOW_THREADS=$(FLOW_ROUTE_THREADS) $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_3_route.log flow/route.tcl
+	  FLOW_THREADS=$$($(1)_ROUTE_THREADS) $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_3_route.log flow/route.tcl
 
 # the last violations are mended on the routed database, timed with its extracted parasitics and, at
 # the top, with the routed slice
 $$($(1)_DIR)/5_4_eco.hash: $$($(1)_DIR)/5_3_route.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
 	$(FLOW_STAMP) $$@ flow/eco.tcl flow/extract.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
-	  $$($(1)_MACRO_LIBS_FAST) -- $(FLOW_ROUTE_THREADS)
+	  $$($(1)_MACRO_LIBS_FAST) -- $$($(1)_ROUTE_THREADS)
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
 	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_extract.log flow/extract.tcl
 	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SDC=$$($(1)_SDC) \
-	  FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef FLOW_THREADS=$(FLOW_ROUTE_THREADS) \
+	  FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef FLOW_THREADS=$$($(1)_ROUTE_THREADS) \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_eco.log flow/eco.tcl
 
 $$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_4_eco.odb FORCE
