@@ -476,21 +476,73 @@ proc allowed_tail {step} {
   return [expr {$step eq "block" || [$step getName] ni $first_stages}]
 }
 
-# order of each chain: one tour through its port, its flops and its block path, turned so that no
-# synchronizer first stage drives the output port
+# flops of a chain by clock net, which before the tree is the output of their clock gate
+proc clock_groups {items} {
+  set groups [dict create]
+  foreach inst $items {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  return [dict values $groups]
+}
+
+# order of each chain: a tour through its port, its block path and the flops of each clock gate,
+# then a tour through each gate's flops, turned so that no synchronizer first stage drives the
+# output port
+# neighbours under one gate share the tree down to its leaves; with one tour through all flops, 6,200
+# scan inputs of the top failed hold after its clock stage, between gates whose trees part near the
+# root and carry 5% of derate each
 set plan {}
 dict for {chain data} $chains {
   set items [expr {[dict exists $own $chain] ? [dict get $own $chain] : {}}]
+  set groups [clock_groups $items]
   set points [list [centre [dict get $data input]]]
   if {[dict get $data entry] ne ""} {
     lappend points [pin_centre [dict get $data entry]]
   }
-  foreach inst $items {
-    lappend points [centre $inst]
+  set skip [llength $points]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend points [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
   }
-  set skip [expr {[llength $points] - [llength $items]}]
-  set cycle [lrange [tour $points] 1 end]
-  set order [lmap index $cycle {expr {$index < $skip ? "block" : [lindex $items $index-$skip]}}]
+  set order {}
+  set position [lindex $points 0]
+  foreach index [lrange [tour $points] 1 end] {
+    if {$index < $skip} {
+      lappend order block
+      set position [pin_centre [dict get $data exit]]
+      continue
+    }
+    set group [lindex $groups $index-$skip]
+    set local [list $position]
+    foreach inst $group {
+      lappend local [centre $inst]
+    }
+
+    # the gate's tour is opened at its longest step and entered at the end nearer the chain
+    set cycle [lmap member [lrange [tour $local] 1 end] {lindex $group $member-1}]
+    set count [llength $cycle]
+    set cut 0
+    set longest -1
+    for {set i 0} {$i < $count} {incr i} {
+      set step [distance [centre [lindex $cycle $i]] [centre [lindex $cycle [expr {($i + 1) % $count}]]]]
+      if {$step > $longest} {
+        set longest $step
+        set cut $i
+      }
+    }
+    set path [concat [lrange $cycle $cut+1 end] [lrange $cycle 0 $cut]]
+    if {[distance $position [centre [lindex $path end]]] < [distance $position [centre [lindex $path 0]]]} {
+      set path [lreverse $path]
+    }
+    lappend order {*}$path
+    set position [centre [lindex $order end]]
+  }
   if {![allowed_tail [lindex $order end]]} {
     set order [lreverse $order]
   }
