@@ -650,10 +650,12 @@ Test
 ----
 
 The design has full scan. SDFH flops are swapped in after synthesis and
-stitched by location. Each slice has four chains. The top has nine. Eight are
+stitched by location after global placement. Each slice has four chains. The top has nine. Eight are
 on ``clk`` and each passes two of the 16 slice chains and a share of the top's
 ``clk`` flops, and one holds the ``axi_clk`` flops, so no chain crosses
-clocks. Clock
+clocks. Within a chain the flops of one clock gate are stitched in one run,
+because neighbours under different gates share little of the tree and fail
+hold under 5% derate. Clock
 gates take ``scan_en`` as test enable, and ``test_mode`` holds every SRAM chip
 enable low. The scan ports are not registered. ``scan_en`` is a buffered tree
 timed in ``shift`` and ``test_mode`` is held by case analysis in each mode.

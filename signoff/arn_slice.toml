@@ -26,7 +26,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis"
+reason = "scan flops are swapped in and stitched by clock gate and location after synthesis"
 
 # partition budget: every slice port is registered in the slice and at the spine
 [[timing.port]]

@@ -33,7 +33,7 @@ lib = { slow = "build/arn_slice/views/arn_slice_slow.lib", typical = "build/arn_
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis"
+reason = "scan flops are swapped in and stitched by clock gate and location after synthesis"
 
 # reset and scan ports, which the locked budgets do not name
 [[timing.port]]
