@@ -301,9 +301,11 @@ set tree_nets [list $free_net $gate_net $axi_tap]
 foreach iterm $gate_pins {
   lappend tree_nets [output_net [$iterm getInst]]
 }
+# the trees keep the default width and spacing: with the tree builder's wide rules on 616 nets the
+# global route fell back one net at a time and its congestion rounds ran for over 50 minutes
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -buf_list $tree_buffers \
   -root_buf $tap_buffer -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -dont_use_dummy_load -distance_between_buffers 50
+  -dont_use_dummy_load -distance_between_buffers 50 -apply_ndr none
 detailed_placement
 set_propagated_clock [all_clocks]
 
