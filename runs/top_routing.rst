@@ -71,3 +71,42 @@ threads, took about 65 minutes for its first pass and reached 27,344
 markers at 80% of it, so a detailed route of the top is a matter of hours
 at the present congestion.
 
+
+Seventh clock run: congestion in the spine
+------------------------------------------
+
+The top was placed and clock-built again on the slice of commit
+``b1140a0`` (M2 rails, scan order by clock gate), with the clock nets above
+the leaves held to M4 and up. The first global route on that tree again
+spent its time in congestion rounds. Its log showed the cause of part of
+it: the tree builder had given 616 clock nets its wide routing rule, and
+the global route, when it could not place them, dropped the rule from one
+net at a time and began its rounds again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_stat\/u_reply_table\/g_entry\[7\].g_word\[2\].u_word_gate.gclk
+    [INFO GRT-0102] Start extra iteration 1/3
+    [INFO GRT-0102] Start extra iteration 2/3
+
+The route was stopped after 55 minutes, and the top's clock stage now
+builds its trees without the wide rule (commit ``b6a9a93``). On that tree
+the overflow that the rounds must remove was read from a global route
+bounded at three rounds (outside the flow, own script, not committed)::
+
+    M2             1521287        427429           28.10%             3 /  0 / 176
+    M4             1722737        525387           30.50%             3 /  0 / 229
+    M6             1952616        315403           16.15%             2 /  0 / 45
+    Total         12077062       1877026           15.54%             8 /  0 / 450
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 3%
+
+All 450 overflows are horizontal and lie in the spine. Half of them fall in
+one column of 25 x 10 um bins at x = 175 to 200 um and y = 120 to 170 um
+(71, 61, 57, 36 and 32), where the trunk's west branch and the two western
+slices' clock buffers sit, and the nets named there are slice port wires
+(``nm_data``, ``slice_in_part``), the reply table and the slice-sum adder. Usage is
+low everywhere else. The spine has only M2, M4 and M6 for east-west
+wires, since M8 carries power. Giving the spine's horizontal layers back
+the tracks that the global route holds in reserve (M4 to M7 adjustment
+0.15, the warning's 3%), and spreading the reply table out of the spine's
+centre, are the changes to judge next. The flow's own global route on this
+tree had not finished its rounds after 30 minutes when the record was
+written.
