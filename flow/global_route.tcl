@@ -3,12 +3,10 @@ source [file dirname [info script]]/fill.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# routing resources: the lower layers carry most pin access, so they keep more spare tracks; with 0.45
-# on M2 the slice's first route ended with 54 overflows after 100 iterations
-set top_layer $::env(FLOW_TOP_LAYER)
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+# routing resources held in reserve, by level (mk/flow.mk)
+foreach {layers adjustment} $::env(FLOW_GRT_FIRST) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_macro_extension 2
 
 global_route -congestion_iterations 100 -congestion_report_file $out/5_2_congestion.rpt -verbose
@@ -28,11 +26,10 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # the repaired design is routed afresh: the incremental route of the slice's 1,100 new and 1,000
-# resized cells ran for over 30 minutes against the 8 of a whole route; at the first route's
-# adjustments it ended with 30 overflows in the passage above the west inner SRAM, so M2 and the
-# upper layers give up fewer tracks
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.10
+# resized cells ran for over 30 minutes against the 8 of a whole route
+foreach {layers adjustment} $::env(FLOW_GRT_SECOND) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_iterations 100 -congestion_report_file $out/5_2_congestion_repair.rpt -verbose
 
 # timing at both corners

@@ -18,6 +18,12 @@ arn_slice_CTS_WORDS :=
 arn_slice_BLACKBOX :=
 arn_slice_KEEP_COST := 2000
 arn_slice_TOP_LAYER := M5
+# tracks held in reserve by the global route, for its first route and for the route after repair;
+# the lower layers carry most pin access, so they keep more; with 0.45 on M2 the first route ended
+# with 54 overflows, and the route after repair at the first route's figures with 30 in the passage
+# above the west inner SRAM
+arn_slice_GRT_FIRST := M2 0.35 M3 0.25 M4-M5 0.15
+arn_slice_GRT_SECOND := M2 0.25 M3 0.25 M4-M5 0.10
 arn_slice_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
 arn_slice_MACRO_LIBS_SLOW := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 arn_slice_MACRO_LIBS_FAST := $(arn_slice_MACRO_LIBS_SLOW)
@@ -39,6 +45,10 @@ leoben_arn_STITCH_INPUTS := $(FLOW_BUILD)/arn_slice/scan_chains.txt
 leoben_arn_BLACKBOX := arn_slice
 leoben_arn_KEEP_COST := 2000
 leoben_arn_TOP_LAYER := M7
+# the spine has only M2, M4 and M6 east-west; at the slice's figures the first route left 450
+# horizontal overflows there after three rounds, at these 4
+leoben_arn_GRT_FIRST := M2 0.25 M3 0.15 M4-M7 0.03
+leoben_arn_GRT_SECOND := $(leoben_arn_GRT_FIRST)
 leoben_arn_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_BUILD)/arn_slice/early/arn_slice.lef
 leoben_arn_MACRO_LIBS_SLOW := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_slow.lib
 leoben_arn_MACRO_LIBS_FAST := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_fast.lib
@@ -160,9 +170,11 @@ $$($(1)_DIR)/5_1_cts.odb: $$($(1)_DIR)/5_1_cts.hash
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_1_cts.log $$($(1)_CTS)
 
 $$($(1)_DIR)/5_2_grt.hash: $$($(1)_DIR)/5_1_cts.odb FORCE
-	$(FLOW_STAMP) $$@ flow/global_route.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
+	$(FLOW_STAMP) $$@ flow/global_route.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) \
+	  -- $$($(1)_GRT_FIRST) / $$($(1)_GRT_SECOND)
 $$($(1)_DIR)/5_2_grt.odb: $$($(1)_DIR)/5_2_grt.hash
 	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_1_cts.odb FLOW_SDC=$$($(1)_SDC) \
+	  FLOW_GRT_FIRST="$$($(1)_GRT_FIRST)" FLOW_GRT_SECOND="$$($(1)_GRT_SECOND)" \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_2_grt.log flow/global_route.tcl
 
 $$($(1)_DIR)/5_3_route.hash: $$($(1)_DIR)/5_2_grt.odb FORCE
