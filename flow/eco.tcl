@@ -50,21 +50,13 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # the margin covers the assembled design, where hold inside a slice reads a few ps worse
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
-# unchanged cells stay where they are while the new ones are legalized, a site apart from their
-# neighbours: a hold buffer placed against a flop under the M2 rails left the flop's scan enable
-# without an access point, which stops the router
+# unchanged cells stay where they are while the new ones are legalized
 set locked {}
-set added {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } elseif {![dict exists $before [$inst getName]]} {
-    lappend added [sta::find_instance [$inst getName]]
   }
-}
-if {[llength $added]} {
-  set_placement_padding -instances $added -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
