@@ -321,8 +321,31 @@ most runs; each row names its state.
      - not routed
      - not kept
      - not kept
+   * - slice route 10
+     - arn_slice
+     - M2 rails, leaf split, scan order by clock gate
+     - detailed route; the ECO stage stops in the router
+     - -69.85 routed, before ECO
+     - not kept
+     - +0.73 routed, before ECO
+     - 0
+     - 21 router markers; signoff 5
+     - not kept
+     - 53%
+   * - top route 3
+     - leoben_arn
+     - the seventh clock run, reserve lowered
+     - global route with repair
+     - -34.1 (-123.6 before repair)
+     - -778 (-20,672 before repair)
+     - -13.7 (-21.4 before repair)
+     - 0
+     - not routed
+     - 116,450 (all cells and macros)
+     - 71% (the placer's figure)
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
-``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst`` and ``top_clock.rst``, with the pictures ``arn_slice_place.png``,
+``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst`` and ``scan_order.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` and ``arn_slice_final.png``.

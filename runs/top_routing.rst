@@ -107,6 +107,49 @@ low everywhere else. The spine has only M2, M4 and M6 for east-west
 wires, since M8 carries power. Giving the spine's horizontal layers back
 the tracks that the global route holds in reserve (M4 to M7 adjustment
 0.15, the warning's 3%), and spreading the reply table out of the spine's
-centre, are the changes to judge next. The flow's own global route on this
-tree had not finished its rounds after 30 minutes when the record was
-written.
+centre, are the changes to judge next. The flow's own global route at the old
+figures was stopped after 30 minutes of rounds.
+
+With the top's reserve set to the warning's figure (M2 0.25, M3 0.15, M4
+to M7 0.03, commit ``0352d69``), the stage's global route on the same tree
+ended without overflow in two minutes, and so did its route after repair::
+
+    Total         13474160       1848893           13.72%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1224556 um
+    [INFO GRT-0303] Global routing runtime = 00:01:59
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second global route (sixth clock run)
+     - this global route (seventh clock run)
+   * - congestion rounds
+     - 39 minutes
+     - 2 minutes
+   * - setup WNS before repair, slow
+     - -327.9 ps
+     - -123.6 ps
+   * - setup TNS before repair
+     - -99,796 ps
+     - -20,672 ps
+   * - hold before repair, fast
+     - -233.5 ps
+     - -21.4 ps
+   * - setup WNS after repair
+     - not reached in three hours
+     - -34.1 ps (TNS -778 ps)
+   * - hold after repair
+     - not reached
+     - -13.7 ps
+   * - cells added by the stage's repair
+     - not reached
+     - 1,552 hold buffers, 61 buffers, 577 resized
+
+The clock nets above the leaves held to M4 and up, and the scan order by
+clock gate, account for the smaller misses before repair. After repair the
+worst paths are ``fab_part_data[20]`` to its skid register (-34.1 ps) and
+the reply table's head words to the nine-input adder's alignment
+registers (-28.6 to -21 ps). Nine slew misses of up to 75 ps remain.
+The detailed route of this database was started on twelve threads; it had
+not finished when this record was written.
