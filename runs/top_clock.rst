@@ -214,3 +214,21 @@ neighbours on different branches, where 5% of derate on about 400 ps of
 unshared tree at the fast corner exceeds the flop-to-flop delay. The port
 registers that run up to 42 ps after the mean are outside the 30 ps that
 the plan allows them, and are the next item for this stage.
+
+Seventh run: scan order by clock gate
+-------------------------------------
+
+The seventh run placed and clock-built the top again on the slice of
+commit ``b1140a0``, with the chains stitched gate by gate
+(``scan_order.rst``) and the tree builder's wide routing rule left off
+(commit ``b6a9a93``). The trunk reached the slice pins at 331 ps, so the
+register target rose to 545.3 ps (331 plus the slice tree's 213.5)::
+
+    slow  clk      16121 registers  min  519.7  mean  543.8  max  580.6 ps;  1709 on port paths   -14.4 to  +36.8 ps from the mean
+    slow  axi_clk    136 registers  min  543.2  mean  546.4  max  550.5 ps;   136 on port paths    -3.1 to   +4.1 ps from the mean
+    fast  clk      16121 registers  min  357.4  mean  381.6  max  439.9 ps;  1709 on port paths   -24.2 to  +58.2 ps from the mean
+
+Hold repair added 11,345 cells (17,748 in the sixth run), and the stage
+ended with setup -71.9 ps (TNS -4,003 ps) and no hold miss on its own
+estimate. The port registers still reach up to 36.8 ps after the mean at
+the slow corner, against the plan's 30 ps.
