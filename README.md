@@ -17,20 +17,27 @@ egress SRAMs in the west column.
 
 The design is not signed off. RTL is frozen at commit `3fcafc5`; two later
 changes to the top's skid buffers, each with its reason, are listed in
-`doc/plan.rst` (RTL freeze). Figures below come from the flow of commits
-`4270c36` to `5b11032` on the RTL of `dc10129`; bench, coverage and mutant
-figures from the signoff run on that layout.
+`doc/plan.rst` (RTL freeze). The slice figures below come from two layouts:
+the first (flow of commits `4270c36` to `5b11032`, RTL of `dc10129`), which
+was taken to GDS and through a full signoff run, and the second (flow of
+commit `b1140a0`), which has M2 rails, the clock stage's leaf split and
+the scan order by clock gate and was routed but stops in its ECO stage.
+The top's figures come from its seventh clock run and global route (flow
+of commit `0352d69`). Bench, coverage and mutant figures are from the
+first signoff run and from CI.
 
-The slice has been taken to GDS. Its routed layout meets setup (+1.43 ps)
-and hold (+7.45 ps) in signoff at every corner, and passes 24 of 27
-signoff checks, among them slack, electrical, routing, LVS as far as the
-kit allows, equivalence, the bench on the final netlist, coverage and
-mutants. Static IR drop, the clock slew at 25 register pins and 27 V1
-corner-spacing markers fail (`runs/slice_signoff.rst`). The top's clock
-stage keeps every register inside the insertion cap on its own estimate
-(`runs/top_clock.rst`), but not once the clock wires are routed
-(`runs/top_routing.rst`); its detailed routing, GDS and signoff run have
-not been reached.
+The slice's first layout meets setup (+1.43 ps) and hold (+7.45 ps) in
+signoff at every corner and passes 24 of 27 signoff checks, among them
+slack, electrical, routing, LVS as far as the kit allows, equivalence, the
+bench on the final netlist, coverage and mutants (`runs/slice_signoff.rst`).
+On the second layout, before its ECO stage, signoff reads a static drop of
+0.28% and 0.29% against 0.4% and one register pin over the clock slew
+limit, against 25 (`runs/slice_grid.rst`). The ECO stage of that layout
+stops in the router on one scan-enable pin without an access point, so
+`make signoff` does not reach the slice's GDS at present. The top's global
+route now ends without overflow in two minutes, with setup -34.1 ps and
+hold -13.7 ps after repair (`runs/top_routing.rst`); its detailed route,
+GDS and signoff run have not been reached.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -39,36 +46,29 @@ Closed:
 - Two Murphi models of the statistic exchange (`make model`), with no error.
 - The bit-exact Python model, the full RTL of both levels and a self-checking
   testbench whose runs all pass, bit for bit against the model.
-- Scan stitched by location (four chains a slice, nine at the top, one of
-  them for the `axi_clk` flops); the shift simulation flushes all 4 slice
-  chains and all 9 top chains of the flow's placed netlists.
-- The slice through detailed routing, ECO, GDS and views, with timing met
-  and 54% utilization (`make check-utilization`: 53.73%).
+- Scan stitched by clock gate and location (four chains a slice, nine at
+  the top, one of them for the `axi_clk` flops); the shift simulation
+  flushes all 4 slice chains and all 9 top chains of the flow's placed
+  netlists (run on the first layout's stitching).
+- The slice's static IR drop, with M1 and M2 rails (`runs/slice_grid.rst`).
 - Coverage at 100% of lines and branches at both levels, in CI.
 - The project's own checks (Vt mix, utilization, channels, latencies, a
   four-state reset simulation, scan shift, flat timing with per-port slice
   budgets, insertion and skew), each seen to fail on a bad input.
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- The slice's static IR drop (0.54% on VDD, 0.87% on VSS against 0.4%),
-  local to the M1 rails under the clock tree's largest buffers.
-- Clock slew at the gamma store (164 ps at the typical corner against
-  60 ps): a leaf net ran around the register file. The clock stage now
-  gives the registers beyond a macro their own leaf buffer (commit
-  `e79569b`, 2 register pins over 50 ps at global route against 46); the
-  slice has not been routed with it.
-- 27 V1.S.3 markers in the routed slice.
-- The routed slice's abstract reaches 0.18 um further south than the clock
-  stage's abstract that the top was built with (`make check-abstract`
-  fails).
-- The top's detailed route, ECO, GDS and signoff run. Its global route
-  ends without overflow, but only after many rounds of congestion
-  iterations (about 40 minutes), and the setup repair that follows ran for
-  over two hours without finishing (`runs/top_routing.rst`). Once routed, one net of the
-  top's gated clock tree takes 275 ps, and the link skid's registers are
-  clocked at 836 ps against the cap of 595 ps: the clock stage estimates
-  clock wires on M5, and the route did not keep them there. The top's port
-  registers reach up to 42 ps after their clock's mean arrival, against
+- The slice's ECO stage on the M2-rail layout: the router stops with
+  DRT-1231 on `u_input.res[56]`'s scan enable; the cause has not been
+  found. Until it is, the slice has no final layout, GDS or views with the
+  new grid.
+- Clock slew of 65.4 ps against 60 ps at one register pin of the rescale
+  multiplier (typical corner).
+- Five DRC markers (M4, M5 and V4 spacing) near that flop in the layout
+  before the ECO stage, where the detailed route left its last markers.
+- The top's detailed route, ECO, GDS and signoff run. The clock nets above
+  the leaves are now held to M4 and up; whether the routed trees keep the
+  top's registers inside the 595 ps cap is not yet known. The top's port
+  registers reach up to 36.8 ps after their clock's mean arrival, against
   30 ps in the plan.
 - Flat timing of the assembled design and the rebudget of the slice
   constraints, which need both routed levels.
@@ -79,7 +79,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff: setup +1.43 ps, hold +7.45 ps; top after its clock tree: setup -89.7 ps, hold -54.4 ps | `runs/slice_signoff.rst`, `runs/top_clock.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff (first layout): setup +1.43 ps, hold +7.45 ps; top after global route and repair: setup -34.1 ps, hold -13.7 ps | `runs/slice_signoff.rst`, `runs/top_routing.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
 | row interval | at most 128 cycles | 128 | `make check-latency` |
@@ -87,13 +87,13 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
 | slice size | about 26,000 cells | 46,505 cells after synthesis | `build/arn_slice/vt_mix.txt` |
 | top size | about 15,000 cells, ceiling 30,000 | about 53,400 logic cells after synthesis | open |
-| SLVT share | at most 25% of cells | routed slice 2.0%; top 0.1% at placement | `build/*/6_final_vt.txt` |
+| SLVT share | at most 25% of cells | routed slice 2.0% (first layout); top 4.5% after its clock stage (3,919 of 87,910 cells) | `build/*/6_final_vt.txt` |
 | slice utilization | 54% | 53.73% on the routed slice | `make check-utilization` |
 | channels between slices | at most 12 um | 11.98 um at placement | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
-| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M1-M5 with no marker after the ECO; top global route on M2-M7 with no overflow | `runs/slice_signoff.rst` |
-| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213 ps mean; top `clk` registers 506 to 565 ps, `axi_clk` 521 to 529 ps on the clock stage's estimate; up to 836 ps after global routing | `runs/top_clock.rst`, `runs/top_routing.rst` |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.54% VDD, 0.87% VSS; top not run | `runs/slice_signoff.rst` |
+| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M1-M5 (first layout: no marker after the ECO); top global route on M2-M7 with no overflow | `runs/slice_signoff.rst`, `runs/top_routing.rst` |
+| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213.5 ps mean; top `clk` registers 519.7 to 580.6 ps, `axi_clk` 543.2 to 550.5 ps on the clock stage's estimate (seventh run); not yet measured on routed clock wires | `runs/top_clock.rst` |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.28% VDD, 0.29% VSS with M2 rails (0.54% and 0.87% with M1 rails alone); top not run | `runs/slice_grid.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
