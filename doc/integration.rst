@@ -162,11 +162,12 @@ Power
 -----
 
 The block draws about 0.31 W, or 0.49 A at 0.63 V, of which each slice takes
-about 65 mW over 218.16 x 117.18 um. The static drop of 2% per rail is shared as
+about 65 mW over 208.66 x 117.18 um. The static drop of 2% per rail is shared as
 1.6% in the top's grid and 0.4% in the slice grid, counted from the bumps, so
 the package and the chip's supply up to the bumps are outside this budget.
 The chip's bump array must give each rail a bump at most 32 um from the next
-over the four slices.
+over the four slices. The slice's grid has M1 and M2 rails and M3 and M5
+straps, and its supply pins are the M5 straps.
 
 Test
 ----
