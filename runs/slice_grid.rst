@@ -83,6 +83,13 @@ was run on it for IR drop, clocks and DRC only::
 
 The static drop now meets the slice's 0.4% on both rails, so its pending
 row is removed. The five DRC markers lie within 4 um of the flop whose
-scan enable stops the ECO's router (placed at 41.5, 112.6 um).
+scan enable stops the ECO's router (placed at 41.5, 112.6 um). All 21
+markers that the detailed route left lie in one box of 9 x 5 um (x = 39 to
+48 um, y = 109 to 114 um), a few um below the pin edge, among the input
+registers (``u_input``) and lane 1's three-input adder, where input pin
+wires (``in_res[50]``, ``in_part[34]``) come down from M4 and M5. The
+place is congested, not the grid as a whole, and the next change to judge
+is a lower placement density or cell padding for the input registers
+there.
 Slack, the bench on the netlist and the other checks were not run on this
 layout, since it lacks the ECO's repairs.
