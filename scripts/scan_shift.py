@@ -93,6 +93,26 @@ def cell_models(liberty_dir, work):
     return models
 
 
+def gate_models(netlists, work):
+    """The clock-gate model, and a copy of it under the name of every other clock gate the netlists use.
+
+    The gate sizes and threshold flavours differ only in drive, which the shift simulation ignores.
+    """
+    template = os.path.join(ROOT, 'tests/models/ICGx1_ASAP7_75t_R.sv')
+    text = open(template).read()
+    used = set()
+    for path in netlists:
+        used.update(re.findall(r'^\s*(ICGx\w+_ASAP7_75t_(?:L|R|SL))\s', open(path).read(), re.M))
+    used.discard('ICGx1_ASAP7_75t_R')
+    if not used:
+        return [template]
+    path = os.path.join(work, 'gates.sv')
+    with open(path, 'w') as out:
+        for master in sorted(used):
+            out.write(re.sub(r'\bICGx1_ASAP7_75t_R\b', master, text) + '\n')
+    return [template, path]
+
+
 def stubs(sources, netlists, work):
     """Empty modules for physical cells that have no pins in the netlist, such as tap cells."""
     defined = set()
@@ -217,7 +237,7 @@ def main():
         out.write('\n'.join(words) + '\n')
 
     # models, testbench and build
-    sources = [cell_models(args.liberty, args.work), os.path.join(ROOT, 'tests/models/ICGx1_ASAP7_75t_R.sv')]
+    sources = [cell_models(args.liberty, args.work), *gate_models(args.netlist, args.work)]
     sources += sorted(glob.glob(os.path.join(ROOT, 'macros/*.sv'))) + args.netlist
     sources += [stubs(sources, args.netlist, args.work), testbench(args.top, ports, clocks, held, cycles, args.work)]
     started = time.time()

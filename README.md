@@ -48,8 +48,9 @@ Closed:
   testbench whose runs all pass, bit for bit against the model.
 - Scan stitched by clock gate and location (four chains a slice, nine at
   the top, one of them for the `axi_clk` flops); the shift simulation
-  flushes all 4 slice chains and all 9 top chains of the flow's placed
-  netlists (run on the first layout's stitching).
+  flushes all 4 slice chains and all 9 top chains of the placed netlists
+  of commit `b1140a0`, and the slice's chains of its final stage's netlist
+  before the ECO.
 - The slice's static IR drop, with M1 and M2 rails (`runs/slice_grid.rst`).
 - Coverage at 100% of lines and branches at both levels, in CI.
 - The project's own checks (Vt mix, utilization, channels, latencies, a
@@ -97,7 +98,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
-| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (placed netlists) | `make scan-shift` |
+| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (placed netlists, scan order by clock gate) | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | signoff |
 
 Figures that rest on ideal clocks, on placement estimates of the wires or on
