@@ -348,4 +348,6 @@ The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
 ``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst`` and ``scan_order.rst``, with the pictures ``arn_slice_place.png``,
-``leoben_arn_place.png`` and ``arn_slice_final.png``.
+``leoben_arn_place.png`` (the top placed with the flow of commit ``b1140a0``),
+``arn_slice_final.png`` (the first layout) and ``arn_slice_m2_route.png`` (the
+slice with M2 rails, routed, before its ECO stage).

@@ -10,8 +10,8 @@ as four identical hardened slices (`arn_slice`) and a top (`leoben_arn`).
 
 ![placed top level](runs/leoben_arn_place.png)
 
-The placed top level: the four slices in two rows around the spine, the
-egress SRAMs in the west column.
+The placed top level (flow of commit `b1140a0`): the four slices in two rows
+around the spine, the egress SRAMs in the west column.
 
 ## Status
 
