@@ -335,12 +335,12 @@ most runs; each row names its state.
    * - top route 3
      - leoben_arn
      - the seventh clock run, reserve lowered
-     - global route with repair
-     - -34.1 (-123.6 before repair)
-     - -778 (-20,672 before repair)
-     - -13.7 (-21.4 before repair)
+     - detailed route (timed with the slice's clock-stage models)
+     - -44.5 routed (-34.1 after global route, -123.6 before its repair)
+     - -1,287 routed (-20,672 before repair)
+     - -16.4 routed (-21.4 before repair)
      - 0
-     - not routed
+     - 0 router markers
      - 116,450 (all cells and macros)
      - 71% (the placer's figure)
 

@@ -151,5 +151,53 @@ clock gate, account for the smaller misses before repair. After repair the
 worst paths are ``fab_part_data[20]`` to its skid register (-34.1 ps) and
 the reply table's head words to the nine-input adder's alignment
 registers (-28.6 to -21 ps). Nine slew misses of up to 75 ps remain.
-The detailed route of this database was started on twelve threads; it had
-not finished when this record was written.
+Detailed route
+--------------
+
+The detailed route of this database on twelve threads (commit
+``0352d69``) ended with no marker in 26 minutes::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:12:17, elapsed time = 00:26:15, memory = 8596.02 (MB), peak = 10833.45 (MB)
+
+The routed top was extracted and timed outside the flow (own script, not
+committed), with the slice's clock-stage timing models, since the routed
+slice of this flow has no views yet. The parasitics of one cloned clock
+gate's net were not annotated (40 warnings on its escaped name)::
+
+    worst slack max -44.52
+    worst slack min -16.40
+    tns max -1287.46
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed, extracted)
+     - slow
+     - fast
+   * - setup, ``clk``
+     - -44.5 ps
+     - +90.8 ps
+   * - setup, ``axi_clk``
+     - +41.6 ps
+     - +178.5 ps
+   * - hold, ``clk``
+     - +13.5 ps
+     - -16.4 ps
+   * - hold, ``axi_clk``
+     - -0.4 ps
+     - +7.2 ps
+   * - latest ``clk`` register
+     - 594.8 ps (cap 595)
+     -
+   * - ``axi_clk`` registers
+     - 493.2 to 567.9 ps (cap 714)
+     -
+
+With the clock nets above the leaves on M4 and up, the latest register is
+clocked at 594.8 ps, against 836 ps on the sixth run's global route, and
+inside the cap by 0.2 ps. The ECO stage, which mends the remaining setup
+and hold misses on the routed database, needs the routed slice's views,
+and the final stage, GDS and signoff of the top follow it; none has been
+run on this database.

@@ -35,9 +35,12 @@ On the second layout, before its ECO stage, signoff reads a static drop of
 limit, against 25 (`runs/slice_grid.rst`). The ECO stage of that layout
 stops in the router on one scan-enable pin without an access point, so
 `make signoff` does not reach the slice's GDS at present. The top's global
-route now ends without overflow in two minutes, with setup -34.1 ps and
-hold -13.7 ps after repair (`runs/top_routing.rst`); its detailed route,
-GDS and signoff run have not been reached.
+route now ends without overflow in two minutes, and its detailed route
+with no marker in 26 minutes. Routed and extracted, it reads setup
+-44.5 ps and hold -16.4 ps with the slice's clock-stage models, and its
+latest register is clocked at 594.8 ps against the cap of 595 ps
+(`runs/top_routing.rst`); its ECO stage, GDS and signoff run have not been
+reached.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -66,11 +69,10 @@ Open (each is listed in `signoff/pending` where signoff judges it):
   multiplier (typical corner).
 - Five DRC markers (M4, M5 and V4 spacing) near that flop in the layout
   before the ECO stage, where the detailed route left its last markers.
-- The top's detailed route, ECO, GDS and signoff run. The clock nets above
-  the leaves are now held to M4 and up; whether the routed trees keep the
-  top's registers inside the 595 ps cap is not yet known. The top's port
-  registers reach up to 36.8 ps after their clock's mean arrival, against
-  30 ps in the plan.
+- The top's ECO stage, GDS and signoff run, which need the routed slice's
+  views. The routed top's latest register has 0.2 ps left under the
+  595 ps cap. The top's port registers reach up to 36.8 ps after their
+  clock's mean arrival at the clock stage, against 30 ps in the plan.
 - Flat timing of the assembled design and the rebudget of the slice
   constraints, which need both routed levels.
 - The top has about 53,400 logic cells after synthesis, against 45,000
@@ -80,7 +82,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff (first layout): setup +1.43 ps, hold +7.45 ps; top after global route and repair: setup -34.1 ps, hold -13.7 ps | `runs/slice_signoff.rst`, `runs/top_routing.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff (first layout): setup +1.43 ps, hold +7.45 ps; top routed, before its ECO: setup -44.5 ps, hold -16.4 ps (estimate, slice clock-stage models) | `runs/slice_signoff.rst`, `runs/top_routing.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
 | row interval | at most 128 cycles | 128 | `make check-latency` |
@@ -92,8 +94,8 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | slice utilization | 54% | 53.73% on the routed slice | `make check-utilization` |
 | channels between slices | at most 12 um | 11.98 um at placement | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
-| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M1-M5 (first layout: no marker after the ECO); top global route on M2-M7 with no overflow | `runs/slice_signoff.rst`, `runs/top_routing.rst` |
-| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213.5 ps mean; top `clk` registers 519.7 to 580.6 ps, `axi_clk` 543.2 to 550.5 ps on the clock stage's estimate (seventh run); not yet measured on routed clock wires | `runs/top_clock.rst` |
+| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M1-M5 (first layout: no marker after the ECO); top routed on M2-M7 with no marker | `runs/slice_signoff.rst`, `runs/top_routing.rst` |
+| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213.5 ps mean; top `clk` registers up to 594.8 ps and `axi_clk` 493.2 to 567.9 ps on the routed top (519.7 to 580.6 ps for `clk` on the clock stage's estimate) | `runs/top_clock.rst`, `runs/top_routing.rst` |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.28% VDD, 0.29% VSS with M2 rails (0.54% and 0.87% with M1 rails alone); top not run | `runs/slice_grid.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
