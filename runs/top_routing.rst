@@ -188,14 +188,14 @@ gate's net were not annotated (40 warnings on its escaped name)::
    * - hold, ``axi_clk``
      - -0.4 ps
      - +7.2 ps
-   * - latest ``clk`` register
+   * - latest own ``clk`` register of the top
      - 594.8 ps (cap 595)
      -
    * - ``axi_clk`` registers
      - 493.2 to 567.9 ps (cap 714)
      -
 
-With the clock nets above the leaves on M4 and up, the latest register is
+With the clock nets above the leaves on M4 and up, the top's latest own register is
 clocked at 594.8 ps, against 836 ps on the sixth run's global route, and
 inside the cap by 0.2 ps. The ECO stage, which mends the remaining setup
 and hold misses on the routed database, needs the routed slice's views,

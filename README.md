@@ -38,7 +38,7 @@ stops in the router on one scan-enable pin without an access point, so
 route now ends without overflow in two minutes, and its detailed route
 with no marker in 26 minutes. Routed and extracted, it reads setup
 -44.5 ps and hold -16.4 ps with the slice's clock-stage models, and its
-latest register is clocked at 594.8 ps against the cap of 595 ps
+latest own register is clocked at 594.8 ps against the cap of 595 ps (the slice flops behind the slice pins are not in this figure)
 (`runs/top_routing.rst`); its ECO stage, GDS and signoff run have not been
 reached.
 
@@ -70,7 +70,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 - Five DRC markers (M4, M5 and V4 spacing) near that flop in the layout
   before the ECO stage, where the detailed route left its last markers.
 - The top's ECO stage, GDS and signoff run, which need the routed slice's
-  views. The routed top's latest register has 0.2 ps left under the
+  views. The routed top's latest own register has 0.2 ps left under the
   595 ps cap. The top's port registers reach up to 36.8 ps after their
   clock's mean arrival at the clock stage, against 30 ps in the plan.
 - Flat timing of the assembled design and the rebudget of the slice
