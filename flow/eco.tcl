@@ -30,6 +30,48 @@ foreach line [split [read $markers] \n] {
 close $markers
 puts "nets with a marker: [dict size $marked]"
 
+# a register that the tree builder left on a branch net sees the slew of the whole branch, so it
+# moves to the nearest leaf buffer of that branch, one buffer later
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set registers {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal]} {
+      continue
+    } elseif {[string match *clkbuf* [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+      lappend registers $pin
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  foreach pin $registers {
+    set location [[$pin getInst] getLocation]
+    set nearest ""
+    foreach leaf $leaves {
+      set distance [expr {abs([lindex [$leaf getLocation] 0] - [lindex $location 0]) + abs([lindex [$leaf getLocation] 1] - [lindex $location 1])}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    set leaf_net [[$nearest getFirstOutput] getNet]
+    puts "[[$pin getInst] getName]: clock from [$net getName] to [$leaf_net getName]"
+    $pin disconnect
+    $pin connect $leaf_net
+    dict set marked [$net getName] $net
+    dict set marked [$leaf_net getName] $leaf_net
+    incr moved
+  }
+}
+
 # nothing to mend: the routed database goes on as it is
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![dict size $marked]} {
   write_db $out/5_4_eco.odb
@@ -76,6 +118,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# cells whose pins had no access point in an earlier round of this stage (mk/flow.mk repeats it)
+set access_file $out/5_4_eco_access.txt
+if {[file exists $access_file]} {
+  set names [open $access_file]
+  foreach name [split [string trim [read $names]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$access_file: no cell $name"
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  close $names
+}
 puts "nets to route again: [dict size $changed]"
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -87,7 +147,20 @@ global_route -end_incremental
 
 set_thread_count $::env(FLOW_THREADS)
 # the routed database is nearly clean, so the repair is bounded: a marker that survives 20 passes
-# is left for the record rather than chased for the full 64
-detailed_route -output_drc $out/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
+# is left for the record rather than chased for the full 64. The router can stop on a pin without
+# an access point (DRT-1231) on a net that the repair did not touch; that pin's cell is then listed,
+# and the next round of this stage routes all its nets again.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
+set route_output [utl::teeStringEnd]
+if {$failed} {
+  set names [open $access_file a]
+  foreach line [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $route_output]] {
+    regexp {Pin (\S+) does} $line -> pin_name
+    puts $names [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  }
+  close $names
+  error $message
+}
 global_connect
 write_db $out/5_4_eco.odb

@@ -184,16 +184,22 @@ $$($(1)_DIR)/5_3_route.odb: $$($(1)_DIR)/5_3_route.hash
 	  FLOW_THREADS=$$($(1)_ROUTE_THREADS) $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_3_route.log flow/route.tcl
 
 # the last violations are mended on the routed database, timed with its extracted parasitics and, at
-# the top, with the routed slice
+# the top, with the routed slice; a round that stops on a pin without an access point lists its cell,
+# and the next round starts afresh with that cell's nets unrouted as well
 $$($(1)_DIR)/5_4_eco.hash: $$($(1)_DIR)/5_3_route.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
 	$(FLOW_STAMP) $$@ flow/eco.tcl flow/extract.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
 	  $$($(1)_MACRO_LIBS_FAST) -- $$($(1)_ROUTE_THREADS)
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
 	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_extract.log flow/extract.tcl
-	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SDC=$$($(1)_SDC) \
-	  FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef FLOW_THREADS=$$($(1)_ROUTE_THREADS) \
-	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_eco.log flow/eco.tcl
+	rm -f $$($(1)_DIR)/5_4_eco_access.txt
+	for round in 1 2 3 4 5; do \
+	  $$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SDC=$$($(1)_SDC) \
+	    FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef FLOW_THREADS=$$($(1)_ROUTE_THREADS) \
+	    $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_eco.log flow/eco.tcl && exit 0; \
+	  cp $$($(1)_DIR)/logs/5_4_eco.log $$($(1)_DIR)/logs/5_4_eco_round$$$$round.log; \
+	  grep -q 'DRT-1231' $$($(1)_DIR)/logs/5_4_eco.log || exit 1; \
+	done; exit 1
 
 $$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_4_eco.odb FORCE
 	$(FLOW_STAMP) $$@ flow/final.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
