@@ -87,15 +87,20 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
+# no cell grows, so that the unchanged cells can stay locked around the new ones: a cell sized up in
+# place overlaps its neighbours, and moving the grown cells to legal sites left the router's first
+# pass with 9,575 violations against 2,717
+repair_timing -setup -repair_tns 100 -max_passes 5 -sequence unbuffer,vt_swap,swap,buffer,clone,split
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # the margin covers the assembled design, where hold inside a slice reads a few ps worse
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
-# unchanged cells stay where they are while the new ones are legalized
+# cells that kept their place and width stay where they are while the new ones are legalized
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [[[ord::get_db] findMaster [lindex [dict get $before $name] 1]] getWidth] == [[$inst getMaster] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
