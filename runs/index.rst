@@ -343,11 +343,22 @@ most runs; each row names its state.
      - 0 router markers
      - 116,450 (all cells and macros)
      - 71% (the placer's figure)
+   * - slice route 11
+     - arn_slice
+     - as slice route 10; ECO by rounds, no cell grown
+     - GDS and signoff (ECO 20 passes)
+     - -32.13 final stage (-69.85 routed, before ECO)
+     - -574 final stage
+     - -5.62 final stage
+     - 0
+     - 191 router markers, all below the pin edge
+     - not read
+     - 53%
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
-``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst`` and ``scan_order.rst``, with the pictures ``arn_slice_place.png``,
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst`` and ``slice_eco.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` (the top placed with the flow of commit ``b1140a0``),
-``arn_slice_final.png`` (the first layout) and ``arn_slice_m2_route.png`` (the
+``arn_slice_final.png`` (the slice of ``slice_eco.rst`` after its ECO stage) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).
