@@ -113,6 +113,36 @@ def gate_models(netlists, work):
     return [template, path]
 
 
+def distinct_names(netlists, work):
+    """Copies of the netlists in which no cell shares its name with a net.
+
+    The top's clock trunk names each buffer after its output net, which Verilator rejects. Only those
+    cells are renamed, and no chain flop is among them.
+    """
+    copies = []
+    for index, path in enumerate(netlists):
+        text = open(path).read()
+        nets = set(re.findall(r'^\s*(?:wire|input|output)\s+(?:\[\d+:\d+\]\s+)?(\\\S+|\w+)\s*;', text, re.M))
+        clashes = set()
+
+        def rename(found):
+            indent, master, name = found.groups()
+            if name in nets and master not in ('module', 'input', 'output', 'wire', 'assign'):
+                clashes.add(name)
+                return f'{indent}{master} {name}_cell ('
+            return found.group(0)
+
+        text = re.sub(r'^(\s*)(\w+)\s+(\\\S+|\w+)\s*\(', rename, text, flags=re.M)
+        if not clashes:
+            copies.append(path)
+            continue
+        copy = os.path.join(work, f'netlist{index}.v')
+        with open(copy, 'w') as out:
+            out.write(text)
+        copies.append(copy)
+    return copies
+
+
 def stubs(sources, netlists, work):
     """Empty modules for physical cells that have no pins in the netlist, such as tap cells."""
     defined = set()
@@ -238,7 +268,7 @@ def main():
 
     # models, testbench and build
     sources = [cell_models(args.liberty, args.work), *gate_models(args.netlist, args.work)]
-    sources += sorted(glob.glob(os.path.join(ROOT, 'macros/*.sv'))) + args.netlist
+    sources += sorted(glob.glob(os.path.join(ROOT, 'macros/*.sv'))) + distinct_names(args.netlist, args.work)
     sources += [stubs(sources, args.netlist, args.work), testbench(args.top, ports, clocks, held, cycles, args.work)]
     started = time.time()
     build = subprocess.run(['verilator', '--binary', '--timing', '-j', '4', '-Wno-fatal', '-Wno-lint', '-Wno-style',
