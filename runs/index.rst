@@ -354,11 +354,22 @@ most runs; each row names its state.
      - 191 router markers, all below the pin edge
      - not read
      - 53%
+   * - top route 4
+     - leoben_arn
+     - top route 3, ECO with the routed slice's views
+     - GDS and signoff
+     - -108.5 final stage (-44.5 routed, before ECO)
+     - -369 final stage
+     - +3.5 final stage (-37.2 routed, before ECO)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
-``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst`` and ``slice_eco.rst``, with the pictures ``arn_slice_place.png``,
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst`` and ``flat_timing.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` (the top placed with the flow of commit ``b1140a0``),
-``arn_slice_final.png`` (the slice of ``slice_eco.rst`` after its ECO stage) and ``arn_slice_m2_route.png`` (the
+``arn_slice_final.png`` (the slice of ``slice_eco.rst`` after its ECO stage), ``leoben_arn_final.png`` (the top of ``top_eco.rst``) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).

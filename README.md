@@ -8,39 +8,41 @@ seven peer ranks and returns the rank's 1,024-element shard normalized and
 scaled by gamma, in BF16. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C)
 as four identical hardened slices (`arn_slice`) and a top (`leoben_arn`).
 
-![placed top level](runs/leoben_arn_place.png)
+![final top level](runs/leoben_arn_final.png)
 
-The placed top level (flow of commit `b1140a0`): the four slices in two rows
-around the spine, the egress SRAMs in the west column.
+The top level after its ECO stage (flow of commit `454c1bb`): the four
+slices in two rows around the spine, the egress SRAMs in the west column.
 
 ## Status
 
 The design is not signed off. RTL is frozen at commit `3fcafc5`; two later
 changes to the top's skid buffers, each with its reason, are listed in
-`doc/plan.rst` (RTL freeze). The slice figures below come from two layouts:
-the first (flow of commits `4270c36` to `5b11032`, RTL of `dc10129`), which
-was taken to GDS and through a full signoff run, and the second (flow of
-commit `b1140a0`), which has M2 rails, the clock stage's leaf split and
-the scan order by clock gate and was routed but stops in its ECO stage.
-The top's figures come from its seventh clock run and global route (flow
-of commit `0352d69`). Bench, coverage and mutant figures are from the
-first signoff run and from CI.
+`doc/plan.rst` (RTL freeze). Both levels now reach GDS with the flow of
+commit `454c1bb`: the slice with M2 rails, the clock stage's leaf split,
+the scan order by clock gate and the ECO stage in rounds
+(`runs/slice_eco.rst`), and the top on its seventh clock run, ECO'd with
+the routed slice's views (`runs/top_eco.rst`). The figures below come from
+that build and from its signoff runs, unless a row says otherwise.
 
-The slice's first layout meets setup (+1.43 ps) and hold (+7.45 ps) in
-signoff at every corner and passes 24 of 27 signoff checks, among them
-slack, electrical, routing, LVS as far as the kit allows, equivalence, the
-bench on the final netlist, coverage and mutants (`runs/slice_signoff.rst`).
-On the second layout, before its ECO stage, signoff reads a static drop of
-0.28% and 0.29% against 0.4% and one register pin over the clock slew
-limit, against 25 (`runs/slice_grid.rst`). The ECO stage of that layout
-stops in the router on one scan-enable pin without an access point, so
-`make signoff` does not reach the slice's GDS at present. The top's global
-route now ends without overflow in two minutes, and its detailed route
-with no marker in 26 minutes. Routed and extracted, it reads setup
--44.5 ps and hold -16.4 ps with the slice's clock-stage models, and its
-latest own register is clocked at 594.8 ps against the cap of 595 ps (the slice flops behind the slice pins are not in this figure)
-(`runs/top_routing.rst`); its ECO stage, GDS and signoff run have not been
-reached.
+The slice passes 21 of its signoff checks, among them static IR drop,
+clock slew, equivalence, the bench on the final netlist, gate-level
+simulation, coverage and mutants. It misses setup by 32.1 ps and hold by
+5.6 ps, and its routing check counts 164 markers and its LVS check 16
+shorts, all in one box of about 20 x 7 um below the pin edge where the input registers and their
+buffers crowd; the next slice layout starts from placement there. The top
+routes with no marker and misses setup by 108.5 ps on the gamma bank's
+path to the residual skid's clock gates. Its signoff run (`runs/top_eco.rst`) passes routing, the bench on the
+final netlist, coverage, constraints and exceptions, and fails slack,
+electrical, LVS (shorts that come from the slice), clocks and parasitics;
+its static drop, DRC, equivalence, crossings and gate-level simulation
+had not ended when this README was written, so the top has no full
+signoff result yet. The first
+flat timing of the assembled design (`runs/flat_timing.rst`) reads 153.8
+ps of `clk` skew between the slices' flops and the top's and slice inputs
+up to 757 ps late against 300 ps, but the top's clock trunk nets carry no
+parasitics in it: each has the name of the buffer that drives it, which
+the SPEF reader takes as an inner node. The rebudget of the slice
+constraints waits for a top clock run with distinct names.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -51,30 +53,38 @@ Closed:
   testbench whose runs all pass, bit for bit against the model.
 - Scan stitched by clock gate and location (four chains a slice, nine at
   the top, one of them for the `axi_clk` flops); the shift simulation
-  flushes all 4 slice chains and all 9 top chains of the placed netlists
-  of commit `b1140a0`, and the slice's chains of its final stage's netlist
-  before the ECO.
-- The slice's static IR drop, with M1 and M2 rails (`runs/slice_grid.rst`).
+  flushes all 4 slice chains and all 9 top chains of the final netlists
+  of commit `454c1bb`.
+- The slice's static IR drop and clock slew (`runs/slice_grid.rst`,
+  `runs/slice_eco.rst`).
+- Both levels to GDS through `make`, the ECO stage included.
 - Coverage at 100% of lines and branches at both levels, in CI.
 - The project's own checks (Vt mix, utilization, channels, latencies, a
   four-state reset simulation, scan shift, flat timing with per-port slice
-  budgets, insertion and skew), each seen to fail on a bad input.
+  budgets, insertion and skew), each seen to fail on a bad input; on the
+  final layouts the Vt mix, utilization, channels, latencies and reset
+  checks pass, and flat timing fails as described above.
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- The slice's ECO stage on the M2-rail layout: the router stops with
-  DRT-1231 on `u_input.res[56]`'s scan enable; the cause has not been
-  found. Until it is, the slice has no final layout, GDS or views with the
-  new grid.
-- Clock slew of 65.4 ps against 60 ps at one register pin of the rescale
-  multiplier (typical corner).
-- Five DRC markers (M4, M5 and V4 spacing) near that flop in the layout
-  before the ECO stage, where the detailed route left its last markers.
-- The top's ECO stage, GDS and signoff run, which need the routed slice's
-  views. The routed top's latest own register has 0.2 ps left under the
-  595 ps cap. The top's port registers reach up to 36.8 ps after their
-  clock's mean arrival at the clock stage, against 30 ps in the plan.
-- Flat timing of the assembled design and the rebudget of the slice
-  constraints, which need both routed levels.
+- Slice: setup -32.1 ps (`u_input.step` into lane 1's three-input adder),
+  hold -5.6 ps at a row buffer write data pin, 164 router markers, 16
+  shorts and 28 DRC markers in the crowded box below the pin edge, and 8
+  data pins of lane 0's rescale multiplier at 353 ps against the 320 ps
+  slew limit.
+- Top: setup -108.5 ps and slew up to 389 ps on the gamma bank's path
+  into the residual skid; 14 shorts that come from the slice's shorts;
+  822 clock trunk nets without parasitics (names shared with their
+  buffers). The ECO stage times its new nets without parasitics, which
+  hid both levels' final setup misses from its repair.
+- Flat timing: skew across both levels, hold at the fast corner (-21.6 ps)
+  and the slice port budgets, to be read again once the trunk is
+  annotated; then the rebudget of the slice constraints.
+- Surviving mutants, which need better tests: at the top, `~test_mode`
+  stuck at 1 in the gamma store's read enable (`rtl/arn_regfile_128x64.sv`)
+  and `head_ok` stuck at 1 in the reply table's completion
+  (`rtl/arn_top_reply_table.sv`); in the slice, an inverted clock at one
+  row buffer operand gate and an inverted constant in `step + 1'b1`
+  (`rtl/arn_slice_input.sv`).
 - The top has about 53,400 logic cells after synthesis, against 45,000
   allowed by the size check (1.5 times the ceiling of 30,000).
 
@@ -82,7 +92,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff (first layout): setup +1.43 ps, hold +7.45 ps; top routed, before its ECO: setup -44.5 ps, hold -16.4 ps (estimate, slice clock-stage models) | `runs/slice_signoff.rst`, `runs/top_routing.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff: setup -32.1 ps, hold -5.6 ps; top final stage: setup -108.5 ps, hold +3.5 ps (flow extraction) | `runs/slice_eco.rst`, `runs/top_eco.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
 | row interval | at most 128 cycles | 128 | `make check-latency` |
@@ -90,18 +100,18 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
 | slice size | about 26,000 cells | 46,505 cells after synthesis | `build/arn_slice/vt_mix.txt` |
 | top size | about 15,000 cells, ceiling 30,000 | about 53,400 logic cells after synthesis | open |
-| SLVT share | at most 25% of cells | routed slice 2.0% (first layout); top 4.5% after its clock stage (3,919 of 87,910 cells) | `build/*/6_final_vt.txt` |
-| slice utilization | 54% | 53.73% on the routed slice | `make check-utilization` |
-| channels between slices | at most 12 um | 11.98 um at placement | `make check-channels` |
+| SLVT share | at most 25% of cells | slice 2.2% (54,628 cells), top 5.6% (80,816), whole design 3.1% on the final netlists | `make check-vt-mix` |
+| slice utilization | 54% | 53.39% on the final slice | `make check-utilization` |
+| channels between slices | at most 12 um | 11.98 um on the final top | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
-| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M1-M5 (first layout: no marker after the ECO); top routed on M2-M7 with no marker | `runs/slice_signoff.rst`, `runs/top_routing.rst` |
-| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | slice tree 213.5 ps mean; top `clk` registers up to 594.8 ps and `axi_clk` 493.2 to 567.9 ps on the routed top (519.7 to 580.6 ps for `clk` on the clock stage's estimate) | `runs/top_clock.rst`, `runs/top_routing.rst` |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.28% VDD, 0.29% VSS with M2 rails (0.54% and 0.87% with M1 rails alone); top not run | `runs/slice_grid.rst` |
+| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M2-M5 with 191 router markers left; top routed on M2-M7 with none | `runs/slice_eco.rst`, `runs/top_eco.rst` |
+| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | flat timing, slow: `clk` latest register 559.6 ps, skew 153.8 ps; `axi_clk` 534.7 ps, skew 9.6 ps; the top's trunk nets have no parasitics there, so these are not final | `runs/flat_timing.rst` |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.28% VDD, 0.28% VSS; top not yet read (its signoff run had not reached it) | `runs/slice_eco.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
-| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (placed netlists, scan order by clock gate) | `make scan-shift` |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | signoff |
+| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (final netlists) | `make scan-shift` |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (final layout's signoff run); top 29 of 30 and 19 of 20 (final layout's signoff run); each level has two survivors, listed as open | signoff |
 
 Figures that rest on ideal clocks, on placement estimates of the wires or on
 the fakeram models, which have only a typical timing view, are estimates.
