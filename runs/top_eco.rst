@@ -64,8 +64,16 @@ Signoff
 
 ``signoff run signoff/leoben_arn.toml -j 8 --record`` on this layout, with
 the slice as a hardened block (its views and GDS from
-``runs/slice_eco.rst``), gave these misses among the checks that had ended
-when this record was written::
+``runs/slice_eco.rst``), ended in 43 minutes::
+
+    SIGNOFF FAIL leoben_arn (not signed off): 14 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, drc, lvs, parasitics, slack, clocks, electrical, levels; open: size
+
+Seven checks could not run, each for the same reason::
+
+    ERROR equiv        0 of 1 items passed, 24 s
+            error run: yosys exited with 1: .../layout/final.v:86591: ERROR: Cannot add cell `\axi_clk_tap' because a signal with the same name was already created at .../layout/final.v:63707.7-63707.18!
+
+and the others failed as follows::
 
     FAIL  parasitics   0 of 3 items passed, 365 s
             fail SS: 822 of 82912 loaded nets have no or partial parasitics (unrouted or open?): clk_trunk_0, clk_trunk_1, clk_trunk_2, clk_trunk_3, clk_trunk_4 and 817 more
@@ -79,12 +87,24 @@ when this record was written::
             fail port_skew/func/SS/clk: 0.052461 ns (at most 0.05), u_core_reset.stage[0]$_DFF_P_/CLK at 0.4655, mean 0.5179; 2 of 1718 port registers over
             fail slew/func/TT: 128.76 ps (at most 60), u_ingress/u_part_skid.out_data[34]$_DFF_P_/CLK; 12 of 16257 pins over
 
-Hold passes at every corner in this run, and routing, grid, placement,
-the bench on the final netlist, coverage, corners, constraints, exceptions
-and the SDC pass. The parasitics miss is the naming fault described in
-``runs/flat_timing.rst``, so every clock figure of this run lacks the
-trunk's wires. The shorts are the slice's, seen through its pins.
-Mutants pass (29 of 30, 19 of 20), with two survivors that need better
-tests. IR drop, DRC, equivalence, crossings, gate-level simulation and
-power had not ended when this record was written, so this is not a full
-signoff result.
+    FAIL  drc          3 of 6 items passed, 2552 s
+            fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (122.40, 115.28) in leoben_arn, (122.50, 115.28) in leoben_arn; stock blocks have none
+            fail rule/M4.S.2: 18 of 'Min. horizontal spacing between M4 : 40nm' at (122.74, 171.96) in leoben_arn, ...
+            fail rule/V1.S.3: 44 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' at (53.28, 135.25) in leoben_arn, ...
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail arn_slice: build/signoff/arn_slice/report.json says FAIL
+
+The naming fault of ``runs/flat_timing.rst`` is behind the seven checks
+that could not run (RTL, structure, crossings, equivalence, power, IR drop
+and the gate-level simulation of the final netlist), since Yosys refuses
+a cell and a net of one name, and behind the parasitics miss, so every
+clock figure of this run lacks the trunk's wires. The M4 markers lie in
+the crowded boxes of ``u_slice0`` and ``u_slice2`` (the deck ran on 341 of
+1,705 windows), and the LVS
+shorts are the slice's, seen through its pins. The 44 V1.S.3 markers are
+the top's own, spread over the spine, and have not been read. Hold passes
+at every corner, and routing, grid, placement, the bench on the final
+netlist, coverage, corners, constraints, exceptions, the SDC, mutants (29
+of 30, 19 of 20, with two survivors that need better tests) and the goals
+pass. The next clock run of the top names its buffers apart from their
+nets; it has not been run.

@@ -31,12 +31,14 @@ simulation, coverage and mutants. It misses setup by 32.1 ps and hold by
 shorts, all in one box of about 20 x 7 um below the pin edge where the input registers and their
 buffers crowd; the next slice layout starts from placement there. The top
 routes with no marker and misses setup by 108.5 ps on the gamma bank's
-path to the residual skid's clock gates. Its signoff run (`runs/top_eco.rst`) passes routing, the bench on the
-final netlist, coverage, constraints and exceptions, and fails slack,
-electrical, LVS (shorts that come from the slice), clocks and parasitics;
-its static drop, DRC, equivalence, crossings and gate-level simulation
-had not ended when this README was written, so the top has no full
-signoff result yet. The first
+path to the residual skid's clock gates. Its signoff run (`runs/top_eco.rst`) passes 14 checks, among them
+routing, the bench on the final netlist, coverage, constraints and
+mutants, and fails slack, electrical, clocks, DRC and LVS (shorts and M4
+markers that come from the slice). Seven checks (RTL, structure,
+crossings, equivalence, power, IR drop and gate-level simulation) could
+not run, because Yosys refuses the final netlist, and the parasitics
+check fails, for one cause: each buffer of the top's clock trunk has the
+name of the net it drives. The first
 flat timing of the assembled design (`runs/flat_timing.rst`) reads 153.8
 ps of `clk` skew between the slices' flops and the top's and slice inputs
 up to 757 ps late against 300 ps, but the top's clock trunk nets carry no
@@ -71,10 +73,12 @@ Open (each is listed in `signoff/pending` where signoff judges it):
   shorts and 28 DRC markers in the crowded box below the pin edge, and 8
   data pins of lane 0's rescale multiplier at 353 ps against the 320 ps
   slew limit.
-- Top: setup -108.5 ps and slew up to 389 ps on the gamma bank's path
-  into the residual skid; 14 shorts that come from the slice's shorts;
-  822 clock trunk nets without parasitics (names shared with their
-  buffers). The ECO stage times its new nets without parasitics, which
+- Top: the clock trunk's buffers share their nets' names
+  (`flow/cts_top.tcl`), which leaves 822 nets without parasitics and
+  stops seven signoff checks; setup -108.5 ps and slew up to 389 ps on
+  the gamma bank's path into the residual skid; clock slew up to 128.8 ps
+  on 12 register pins; 44 V1.S.3 markers over the spine; 14 shorts that
+  come from the slice's shorts. The ECO stage times its new nets without parasitics, which
   hid both levels' final setup misses from its repair.
 - Flat timing: skew across both levels, hold at the fast corner (-21.6 ps)
   and the slice port budgets, to be read again once the trunk is
@@ -106,7 +110,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
 | routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M2-M5 with 191 router markers left; top routed on M2-M7 with none | `runs/slice_eco.rst`, `runs/top_eco.rst` |
 | insertion delay, skew | 595 ps, 714 ps, skew 100 ps | flat timing, slow: `clk` latest register 559.6 ps, skew 153.8 ps; `axi_clk` 534.7 ps, skew 9.6 ps; the top's trunk nets have no parasitics there, so these are not final | `runs/flat_timing.rst` |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.28% VDD, 0.28% VSS; top not yet read (its signoff run had not reached it) | `runs/slice_eco.rst` |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.28% VDD, 0.28% VSS; top not run (its netlist stops Yosys, see Status) | `runs/slice_eco.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
