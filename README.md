@@ -28,22 +28,21 @@ The slice passes 21 of its signoff checks, among them static IR drop,
 clock slew, equivalence, the bench on the final netlist, gate-level
 simulation, coverage and mutants. It misses setup by 32.1 ps and hold by
 5.6 ps, and its routing check counts 164 markers and its LVS check 16
-shorts, all in one box of about 20 x 7 um below the pin edge where the input registers and their
-buffers crowd; the next slice layout starts from placement there. The top
-routes with no marker and misses setup by 108.5 ps on the gamma bank's
-path to the residual skid's clock gates. Its signoff run (`runs/top_eco.rst`) passes 14 checks, among them
-routing, the bench on the final netlist, coverage, constraints and
-mutants, and fails slack, electrical, clocks, DRC and LVS (shorts and M4
-markers that come from the slice). Seven checks (RTL, structure,
-crossings, equivalence, power, IR drop and gate-level simulation) could
-not run, because Yosys refuses the final netlist, and the parasitics
-check fails, for one cause: each buffer of the top's clock trunk has the
-name of the net it drives. The first
-flat timing of the assembled design (`runs/flat_timing.rst`) reads 153.8
-ps of `clk` skew between the slices' flops and the top's and slice inputs
-up to 757 ps late against 300 ps, but the top's clock trunk nets carry no
-parasitics in it: each has the name of the buffer that drives it, which
-the SPEF reader takes as an inner node. The rebudget of the slice
+shorts, all in one box of about 20 x 7 um below the pin edge where the
+input registers and their buffers crowd; the next slice layout starts
+from placement there. The top routes with no marker and misses setup by
+108.5 ps on the gamma bank's path to the residual skid's clock gates. Its
+signoff run (`runs/top_eco.rst`) passes 14 checks, among them routing,
+the bench on the final netlist, coverage, constraints and mutants, and
+fails slack, electrical, clocks, DRC and LVS (shorts and M4 markers that
+come from the slice). Seven checks (RTL, structure, crossings,
+equivalence, power, IR drop and gate-level simulation) could not run,
+because Yosys refuses the final netlist, and the parasitics check fails,
+for one cause: each buffer of the top's clock trunk has the name of the
+net it drives. The first flat timing of the assembled design
+(`runs/flat_timing.rst`) reads 153.8 ps of `clk` skew between the slices'
+flops and the top's, and slice inputs up to 757 ps late against 300 ps,
+with the same trunk nets unannotated, so the rebudget of the slice
 constraints waits for a top clock run with distinct names.
 
 Closed:
@@ -59,7 +58,9 @@ Closed:
   of commit `454c1bb`.
 - The slice's static IR drop and clock slew (`runs/slice_grid.rst`,
   `runs/slice_eco.rst`).
-- Both levels to GDS through `make`, the ECO stage included.
+- Both levels to GDS with the committed flow, the ECO stage included (the
+  slice's ECO run was started with two cells already listed, as
+  `runs/slice_eco.rst` says; a clean `make signoff` has not been run).
 - Coverage at 100% of lines and branches at both levels, in CI.
 - The project's own checks (Vt mix, utilization, channels, latencies, a
   four-state reset simulation, scan shift, flat timing with per-port slice
