@@ -27,8 +27,9 @@ attempt in that session no longer converged (2,423 violations after 16
 passes). So the stage now lists the cell of such a pin and ends, and
 ``mk/flow.mk`` repeats it, up to five rounds, each starting afresh from the
 routed database with the listed cells' nets unrouted as well (commit
-``49384da``). The run below was started with both cells listed, which is
-where the third round of a clean build begins.
+``49384da``). The run below was started with both cells listed; a
+clean build reaches that state only if its first two rounds stop on the
+same pins, which has not been checked.
 
 Cells that grow
 ---------------
