@@ -4,10 +4,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# a buffer of the clock structure at a point in um, driving a new clock net of its own name
+# A buffer of the clock structure at a point in um, driving a new clock net. The buffer is named apart
+# from its net, because a cell and a net of one name break the SPEF's pin names and Yosys's netlist reader.
 proc clock_buffer {name master x y input} {
   global block db dbu clock_cells
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buf]
   lappend clock_cells $inst
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
@@ -352,7 +353,7 @@ estimate_parasitics -placement
 set slice_latency [expr {[info exists ::env(FLOW_SLICE_LATENCY_PS)] ? $::env(FLOW_SLICE_LATENCY_PS) : 280.0}]
 set delay_step 22.0
 set delay_count 0
-set arm_roots [list [[$block findInst clk_west_1] findITerm A] [[$block findInst clk_east_1] findITerm A]]
+set arm_roots [list [[$block findInst clk_west_1_buf] findITerm A] [[$block findInst clk_east_1_buf] findITerm A]]
 foreach round {1 2} {
   estimate_parasitics -placement
   set trunk_arrival [lindex [arrival_range [lmap pin $slice_pins {sta_pin $pin}] slow] 1]
