@@ -78,10 +78,21 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![dict size $ma
   exit
 }
 
-# cells before the change, so that only the nets of new, resized or moved cells are routed again
+# Cells before the change, so that only the nets of new, resized, moved or reconnected cells are
+# routed again. A pin swap changes no cell, so each pin's net is compared too: the wires of a gate
+# whose inputs the repair had swapped were kept, and its input read 205 ps at the final stage. A Vt
+# swap keeps the footprint and every pin, so its wires stay.
+proc footprint {inst} {
+  set pins {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    lappend pins [[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [$inst getLocation] [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] [$inst getOrient] $pins
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  dict set before [$inst getName] [footprint $inst]
 }
 
 remove_fillers
@@ -100,7 +111,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [[[ord::get_db] findMaster [lindex [dict get $before $name] 1]] getWidth] == [[$inst getMaster] getWidth]} {
+      [lindex [dict get $before $name] 1] eq [lindex [footprint $inst] 1]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -113,8 +124,7 @@ filler_placement $fill_cells
 
 set changed $marked
 foreach inst [$block getInsts] {
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [footprint $inst]} {
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
