@@ -95,7 +95,7 @@ $(1)_SDC := constraints/$(1).func.sdc
 $(1)_PLACE_ENV = FLOW_MACRO_LIBS_SLOW="$$($(1)_PLACE_LIBS_SLOW)" FLOW_MACRO_LIBS_FAST="$$($(1)_PLACE_LIBS_FAST)"
 $(1)_RTL := $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-gds
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-swap $(2)-final $(2)-gds
 $(2)-synth: $$($(1)_DIR)/1_synth.odb
 $(2)-floorplan: $$($(1)_DIR)/2_scan.odb
 $(2)-pdn: $$($(1)_DIR)/3_pdn.odb
@@ -104,6 +104,8 @@ $(2)-place: $$($(1)_DIR)/4_place.odb
 $(2)-cts: $$($(1)_DIR)/5_1_cts.odb
 $(2)-grt: $$($(1)_DIR)/5_2_grt.odb
 $(2)-route: $$($(1)_DIR)/5_3_route.odb
+$(2)-eco: $$($(1)_DIR)/5_4_eco.odb
+$(2)-swap: $$($(1)_DIR)/5_5_swap.odb
 $(2)-final: $$($(1)_DIR)/6_final.odb
 $(2)-gds: $$($(1)_DIR)/6_final.gds
 
@@ -201,10 +203,20 @@ $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
 	  grep -q 'DRT-1231' $$($(1)_DIR)/logs/5_4_eco.log || exit 1; \
 	done; exit 1
 
-$$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_4_eco.odb FORCE
+# setup misses that the ECO's route leaves are taken up by Vt swaps on its extracted wires
+$$($(1)_DIR)/5_5_swap.hash: $$($(1)_DIR)/5_4_eco.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
+	$(FLOW_STAMP) $$@ flow/vt_swap.tcl flow/extract.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
+	  $$($(1)_MACRO_LIBS_FAST)
+$$($(1)_DIR)/5_5_swap.odb: $$($(1)_DIR)/5_5_swap.hash
+	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_4_eco.odb FLOW_SPEF=$$($(1)_DIR)/5_4_eco.spef \
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_5_extract.log flow/extract.tcl
+	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_4_eco.odb FLOW_SDC=$$($(1)_SDC) \
+	  FLOW_SPEF=$$($(1)_DIR)/5_4_eco.spef $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_5_swap.log flow/vt_swap.tcl
+
+$$($(1)_DIR)/6_final.hash: $$($(1)_DIR)/5_5_swap.odb FORCE
 	$(FLOW_STAMP) $$@ flow/final.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.hash
-	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_4_eco.odb FLOW_SDC=$$($(1)_SDC) \
+	$$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_5_swap.odb FLOW_SDC=$$($(1)_SDC) \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/6_final.log flow/final.tcl
 	python3 flow/vt_mix.py $$($(1)_DIR)/6_final.v | tee $$($(1)_DIR)/6_final_vt.txt
 	python3 flow/layout_png.py --def $$($(1)_DIR)/6_final.def --out $$($(1)_DIR)/6_final.png \
