@@ -530,6 +530,12 @@ with it at RTL freeze, and all four instances share one abstract.
 
 The slice has one pin edge, a long edge that faces the spine, with its clock
 pin at the middle. About 490 pins on 209 um are one pin per 0.43 um. The
+ports stand in data-flow order at an even pitch on each side of the clock
+pin: ingress, gamma write and write-back in the west half at 0.28 um, the
+statistic, rescale and normalized output in the east half at 0.68 um, and
+the three operands of one ingress bit side by side, since they meet in one
+adder. Left to the pin placer, the 199 ingress pins stood 0.096 um apart in
+19 um, and the router could not reach the registers below them. The
 slice routes on M1 to M5, of which only M2 and M4 run east-west, and each
 row-buffer SRAM blocks M1 to M4 over 84 of the 117 um. The four SRAMs
 therefore stand two at each end of the south edge, every pin edge turned to

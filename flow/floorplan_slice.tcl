@@ -99,21 +99,45 @@ foreach outer [list [lindex $rams 0] [lindex $rams 3]] inner [list [lindex $rams
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# Ports in the given order at an even pitch between two points of the north edge, on the M5 tracks.
+# Left to place_pins, a group of 199 ingress pins stood at two tracks in 20 um of its 60, and the
+# router could not reach their registers below them.
+proc spread_north {low high names} {
+  upvar placed placed
+  set block [ord::get_db_block]
+  set die_height [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPerMicron]}]
+  set pitch [expr {($high - $low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [expr {$low + ($index + 0.5) * $pitch}]
+    place_pin -pin_name $name -layer M5 -location [list [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}] $die_height] \
+      -pin_size {0.024 0.4} -force_to_die_boundary
+    lappend placed $name
+    incr index
+  }
+}
+
 # pins: every port on the north edge, which faces the spine in the top, in data-flow order from
-# ingress to the normalized output, with the clock at the middle and the control pins beside it
+# ingress to the normalized output, with the clock at the middle and the control pins beside it; the
+# three operands of one ingress bit stand side by side, since they meet in one adder
 set middle [expr {$die_width / 2}]
 set placed [list clk]
 place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + 0.048 * round(($middle - 0.012) / 0.048)}] $die_height] \
   -pin_size {0.024 0.4} -force_to_die_boundary
-share_edge top 4.0 [expr {$middle - 6.0}] {{in_*} {gw_*} {wb_*}}
-share_edge top [expr {$middle - 5.0}] [expr {$middle + 5.0}] {{rst_n scan_en test_mode scan_in* scan_out*}}
-share_edge top [expr {$middle + 6.0}] [expr {$die_width - 4.0}] {{sq_*} {sc_*} {nm_*}}
+set ingress [ports_matching {in_valid in_slot* in_last}]
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend ingress "in_peer\[$bit\]" "in_part\[$bit\]" "in_res\[$bit\]"
+}
+lappend ingress in_ready {*}[ports_matching {gw_*}] {*}[ports_matching {wb_*}]
+spread_north 4.0 [expr {$middle - 6.0}] $ingress
+spread_north [expr {$middle - 5.0}] [expr {$middle - 0.5}] [ports_matching {rst_n scan_en test_mode scan_in*}]
+spread_north [expr {$middle + 0.5}] [expr {$middle + 5.0}] [ports_matching {scan_out*}]
+spread_north [expr {$middle + 6.0}] [expr {$die_width - 4.0}] [concat [ports_matching {sq_*}] [ports_matching {sc_*}] [ports_matching {nm_*}]]
 
 set unplaced [ports_left $placed]
 if {[llength $unplaced]} {
   error "ports without a place on the pin edge: $unplaced"
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 report_design_area
 write_db $out/2_floorplan.odb
