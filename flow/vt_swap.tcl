@@ -24,6 +24,48 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -sequence vt_swap
 report_slack swapped
 
+# Hold misses are taken up the other way. Each gate on a failing path, from the endpoint back to the
+# launching register (a path lists its pins from the endpoint), moves one Vt slower (SLVT to LVT, LVT
+# to RVT) where its setup slack leaves 60 ps, in rounds. The 5 ps margin is for the assembled design,
+# where hold inside a slice reads a few ps worse than alone.
+proc slower_master {name} {
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
+    return $slower
+  } elseif {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return $slower
+  }
+  return ""
+}
+set setup_reserve 60
+set hold_margin 5
+foreach round {1 2 3 4} {
+  # the gates are gathered first, since a swap makes every path found before it stale
+  set gates {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      set cell [$block findInst [get_full_name [$pin instance]]]
+      if {$cell eq "NULL" || [[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} {
+        break
+      }
+      if {[$pin is_driver] && [get_property $pin slack_max] >= $setup_reserve} {
+        dict set gates [$cell getName] $cell
+      }
+    }
+  }
+  set moved 0
+  dict for {name cell} $gates {
+    set slower [slower_master [[$cell getMaster] getName]]
+    if {$slower ne ""} {
+      $cell swapMaster [[ord::get_db] findMaster $slower]
+      incr moved
+    }
+  }
+  report_slack "hold round $round, $moved gates slower"
+  if {!$moved} {
+    break
+  }
+}
+
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $::env(FLOW_INPUT_DB)
 set routed_block [[$routed getChip] getBlock]
