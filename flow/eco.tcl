@@ -72,6 +72,118 @@ foreach net [$block getNets] {
   }
 }
 
+# A register far from its leaf buffer sees the slew of the whole leaf net: a leaf of the top's
+# gated partial skid spread its 13 registers over 178 um and reached 128.8 ps at the typical corner.
+# Such a register moves to the nearest leaf of the same tree where that one stands at most half as
+# far. A tree here is what the tree builder grew below one gate or tap, without the delay chains,
+# so that the register keeps its gate and its padding.
+set dbu [$block getDbUnitsPerMicron]
+proc distance {first second} {
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] second_x second_y
+  expr {abs($first_x - $second_x) + abs($first_y - $second_y)}
+}
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+proc tree_root {net} {
+  while {[set driver [net_driver $net]] ne "" && [string match clkbuf_* [$driver getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isOutputSignal] || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } else {
+        lappend pending [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $leaves
+}
+set far_moves {}
+set far_buffers {}
+set trees {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf [net_driver $net]
+  if {$leaf eq "" || ![string match clkbuf_leaf_* [$leaf getName]]} {
+    continue
+  }
+  set root [tree_root [[$leaf findITerm A] getNet]]
+  if {![dict exists $trees [$root getName]]} {
+    dict set trees [$root getName] [tree_leaves $root]
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] || [[$pin getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set own [distance [$pin getInst] $leaf]
+    if {$own < 30 * $dbu} {
+      continue
+    }
+    set nearest ""
+    foreach other [dict get $trees [$root getName]] {
+      set other_distance [distance [$pin getInst] $other]
+      if {$other ne $leaf && ($nearest eq "" || $other_distance < $best)} {
+        set nearest $other
+        set best $other_distance
+      }
+    }
+    if {$nearest ne "" && 2 * $best <= $own} {
+      lappend far_moves $pin $net [[$nearest getFirstOutput] getNet]
+    } elseif {$own >= 60 * $dbu} {
+      lappend far_buffers $pin $net
+    }
+  }
+}
+foreach {pin net leaf_net} $far_moves {
+  puts "[[$pin getInst] getName]: clock from [$net getName] to [$leaf_net getName]"
+  $pin disconnect
+  $pin connect $leaf_net
+  dict set marked [$net getName] $net
+  dict set marked [$leaf_net getName] $leaf_net
+  incr moved
+}
+puts "registers moved to another leaf: [llength [lmap {pin net leaf_net} $far_moves {set pin}]]"
+
+# a register 60 um or more from its leaf, with no leaf of its tree near, gets a buffer of its own
+# beside it, which the legalization below places
+set far_index 0
+foreach {pin net} $far_buffers {
+  set register [$pin getInst]
+  set name clk_far_$far_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] ${name}_buf]
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin disconnect
+  $pin connect $output
+  puts "[$register getName]: clock through ${name}_buf on [$net getName]"
+  dict set marked [$net getName] $net
+  incr far_index
+}
+
 # nothing to mend: the routed database goes on as it is
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![dict size $marked]} {
   write_db $out/5_4_eco.odb
