@@ -42,7 +42,8 @@ Clocks and resets
 ``test_mode`` holds the chip enables of every SRAM and the enables of the
 gamma store low, so that scan test leaves the memories as they were. The
 control logic goes on: a gamma load taken while ``test_mode`` is 1 still
-toggles the bank bit and counts in LAYER but stores nothing, a row taken then
+toggles the bank bit and counts in LAYER but stores nothing in the gamma
+store (the slice's register copy of word 0 is still written), a row taken then
 keeps the sums of the earlier row in its slot, and what the egress buffer
 returns then is undefined. ``test_mode`` is 0 in functional operation.
 

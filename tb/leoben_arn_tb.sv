@@ -271,6 +271,11 @@ module leoben_arn_tb;
   int blind_beats = 0;
   int blind_matches = 0;
 
+  // rows normalized with test_mode high, compared quarter by quarter
+  bit gamma_blind = 1'b0;
+  int gamma_blind_beats = 0;
+  int gamma_blind_matches [SLICES];
+
   // egress drain measurement
   bit drain_armed = 1'b0;
   int drain_last_row = 0;
@@ -1029,7 +1034,14 @@ module leoben_arn_tb;
     if (lnk_out_header != header) begin
       mismatch("lnk_out_header", row, beat, {224'd0, header}, {224'd0, lnk_out_header}, 32);
     end
-    if (egress_blind) begin
+    if (gamma_blind) begin
+      gamma_blind_beats++;
+      for (int quarter = 0; quarter < SLICES; quarter++) begin
+        if (lnk_out_data[64 * quarter +: 64] == expected[64 * quarter +: 64]) begin
+          gamma_blind_matches[quarter]++;
+        end
+      end
+    end else if (egress_blind) begin
       blind_beats++;
       if (lnk_out_data == expected) begin
         blind_matches++;
@@ -1798,6 +1810,44 @@ module leoben_arn_tb;
           $sformatf("test_mode egress: %0d of %0d beats as normalized", blind_matches, blind_beats));
     quiet_check(0, 0);
     run_segment(4);
+    quiet_check(0, 0);
+
+    // The last two of these rows are normalized with test_mode high and go straight to the
+    // output register. Any word the row memory returns then holds their sums, so a quarter
+    // comes out as normalized only if its gamma was read from the store.
+    begin_segment(5);
+    for (int quarter = 0; quarter < SLICES; quarter++) begin
+      gamma_blind_matches[quarter] = 0;
+    end
+    while (beats_accepted < row_count * BEATS) begin
+      @(posedge clk);
+    end
+    wait_cycles(32);
+    fire_anchor(AT_PHASE, 1, cycle);
+    while (egress_done_cycle[row_first] < 0) begin
+      @(posedge clk);
+    end
+    test_mode = 1'b1;
+    gamma_blind = 1'b1;
+    wait_cycles(8);
+    fire_anchor(AT_PHASE, 2, cycle);
+    while (out_next < row_count * BEATS) begin
+      @(posedge clk);
+    end
+    wait_cycles(2);
+    test_mode = 1'b0;
+    gamma_blind = 1'b0;
+    wait_segment();
+    check(gamma_blind_beats == (row_count - 1) * BEATS,
+          $sformatf("test_mode gamma: %0d beats left with test_mode high, expected %0d", gamma_blind_beats,
+                    (row_count - 1) * BEATS));
+    for (int quarter = 0; quarter < SLICES; quarter++) begin
+      $display("test_mode gamma: slice %0d gave %0d of %0d quarters as normalized", quarter,
+               gamma_blind_matches[quarter], gamma_blind_beats);
+      check(gamma_blind_matches[quarter] <= 8,
+            $sformatf("test_mode gamma: slice %0d gave %0d of %0d quarters as normalized", quarter,
+                      gamma_blind_matches[quarter], gamma_blind_beats));
+    end
     quiet_check(0, 0);
   endtask
 

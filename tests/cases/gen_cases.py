@@ -319,6 +319,14 @@ def layers_set():
         load = len(data.gammas) - 3 + n % 3
         assert data.gammas[load] not in data.model.banks
         data.reload(load)
+
+    # rows whose beats all carry the same sixteen elements, so that each slice finds the same
+    # sums in every word of its row memory
+    positions = [index % 16 for index in range(ELEMENTS)]
+    for _ in range(3):
+        peer = [power(0) | (4 * position) for position in positions]
+        partial = [power(-4, position % 3 == 0) | position for position in positions]
+        data.add(peer, partial, zero_shard(), [peer_shards(rng, "normal") for _ in range(PEERS)])
     return data
 
 
@@ -1048,6 +1056,14 @@ def layer_change(data):
             test.row_items(row, [beat])
             test.gamma(load, [beat])
         add_replies(test, row, spread(rng, 0, 20), shuffled(rng))
+        index += 1
+
+    # the rows with repeating sums, the first normalized once all three are in and the other
+    # two with test_mode high
+    test.segment(6, data.model.epsilon)
+    for phase in (1, 2, 2):
+        row = test.row(index, 0x0400 + index)
+        add_replies(test, row, [at(AT_PHASE, phase, slot) for slot in range(PEERS)], shuffled(rng))
         index += 1
     return test
 
