@@ -310,6 +310,49 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -buf_
 detailed_placement
 set_propagated_clock [all_clocks]
 
+# Repeaters on long tree segments. The tree builder left one buffer of the free tree driving two
+# leaves in the west column 250 um away, whose registers reached 781 ps before any padding, so a
+# tree buffer that drives another stage more than 80 um away gets a repeater every 50 um on the way.
+set long_segments {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  foreach iterm [lindex [clock_loads $net] 0] {
+    lassign [pin_location $iterm] load_x load_y
+    set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$length > 80.0} {
+      lappend long_segments $net $iterm $driver_x $driver_y $load_x $load_y $length
+    }
+  }
+}
+set repeaters 0
+foreach {net iterm driver_x driver_y load_x load_y length} $long_segments {
+  set steps [expr {int(ceil($length / 50.0))}]
+  set input $net
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set input [clock_buffer clk_repeat_$repeaters $trunk_buffer [expr {$driver_x + $fraction * ($load_x - $driver_x)}] \
+      [expr {$driver_y + $fraction * ($load_y - $driver_y)}] $input]
+    incr repeaters
+  }
+  $iterm disconnect
+  $iterm connect $input
+  puts "[[$iterm getInst] getName]: [expr {$steps - 1}] repeaters over [format %.1f $length] um"
+}
+puts "tree repeaters: $repeaters"
+detailed_placement
+
 # memories on the free leaf nearest their clock pin; a gated leaf would stop them with its enable
 set free_leaves {}
 set pending [list $free_net]
