@@ -39,12 +39,18 @@ proc slower_master {name} {
 set setup_reserve 60
 set hold_margin 5
 foreach round {1 2 3 4} {
-  # the gates are gathered first, since a swap makes every path found before it stale
+  # The pins of every path are taken before any other query, since a slack query or a swap makes
+  # the paths found before it stale (an assertion in the timing graph's edge table, or signal 11).
+  set paths [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 \
+    -endpoint_path_count 1] {[$path_end path] pins}]
   set gates {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
-    foreach pin [lrange [[$path_end path] pins] 1 end] {
-      set cell [$block findInst [get_full_name [$pin instance]]]
-      if {$cell eq "NULL" || [[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} {
+  foreach pins $paths {
+    foreach pin [lrange $pins 1 end] {
+      if {[get_full_name [$pin instance]] eq ""} {
+        break
+      }
+      set cell [sta::sta_to_db_inst [$pin instance]]
+      if {[[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} {
         break
       }
       if {[$pin is_driver] && [get_property $pin slack_max] >= $setup_reserve} {
