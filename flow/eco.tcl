@@ -167,6 +167,7 @@ puts "registers moved to another leaf: [llength [lmap {pin net leaf_net} $far_mo
 # a register 60 um or more from its leaf, with no leaf of its tree near, gets a buffer of its own
 # beside it, which the legalization below places
 set far_index 0
+set far_cells {}
 foreach {pin net} $far_buffers {
   set register [$pin getInst]
   set name clk_far_$far_index
@@ -181,6 +182,7 @@ foreach {pin net} $far_buffers {
   $pin connect $output
   puts "[$register getName]: clock through ${name}_buf on [$net getName]"
   dict set marked [$net getName] $net
+  lappend far_cells ${name}_buf
   incr far_index
 }
 
@@ -205,6 +207,10 @@ proc footprint {inst} {
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
+}
+# the buffers of far registers count as new, so that the legalization moves them off their register
+foreach name $far_cells {
+  dict unset before $name
 }
 
 remove_fillers
