@@ -709,7 +709,11 @@ LAYER counter and the registered ``st_out_ready`` and ``fab_wb_ready`` that
 the top's placement called for. The slice outline of 208.66 x 117.18 um and
 its pins are fixed with it, so all four slice instances keep one abstract. A
 later RTL change needs a reason from a report, a review or a failing test,
-and is listed below. Once the design has been signed off, changes are made
+and is listed below. The pin positions were changed once after the freeze,
+with the same ports on the same edge, at commit ``60e429b``: the pin placer
+had set the 199 ingress pins 0.096 um apart in 19 um, and every routing,
+DRC and LVS miss of the slice lay in the box below them
+(``runs/slice_pins.rst``). Once the design has been signed off, changes are made
 as an ECO on the frozen design.
 
 .. list-table:: RTL changes after the freeze

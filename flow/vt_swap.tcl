@@ -7,15 +7,54 @@ read_sdc $::env(FLOW_SDC)
 read_parasitics $::env(FLOW_SPEF)
 proc report_slack {stage} {
   puts "$stage: setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
-    hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [sta::max_slew_violation_count] pins over the slew limit"
 }
 report_slack routed
 
-# Setup misses that the ECO's route left are taken up by faster cells of the same footprint. A Vt
-# swap keeps every wire, so the extracted parasitics stay valid and nothing is routed again.
+# Setup and slew misses that the ECO's route left are taken up by faster cells of the same
+# footprint. A Vt swap keeps every wire, so the extracted parasitics stay valid and nothing is
+# routed again.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# slew misses: the driver of each net with a pin over its limit moves one Vt faster, in rounds
+proc faster_master {name} {
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster]} {
+    return $faster
+  } elseif {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return $faster
+  }
+  return ""
+}
+foreach round {1 2 3} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set lines [split [sta::redirect_string_end] \n]
+  set drivers {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          dict set drivers [[$pin getInst] getName] [$pin getInst]
+        }
+      }
+    }
+  }
+  set moved 0
+  dict for {name cell} $drivers {
+    set faster [faster_master [[$cell getMaster] getName]]
+    if {$faster ne ""} {
+      $cell swapMaster [[ord::get_db] findMaster $faster]
+      incr moved
+    }
+  }
+  puts "slew round $round: [dict size $drivers] drivers, $moved faster, [sta::max_slew_violation_count] pins over"
+  if {!$moved} {
+    break
+  }
 }
 # The resizer stops in the global router's callback (signal 11 in addDirtyNet) unless an incremental
 # global route is open, and that route drops the wires of every swapped cell's nets. The swaps are
