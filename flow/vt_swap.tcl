@@ -61,6 +61,22 @@ foreach round {1 2 3} {
 # therefore made again on a second copy of the routed database, which no router watches.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -sequence vt_swap
+# The Vt move may also take a larger cell of the faster Vt (AND5x1 to AND5x2 at the top), which
+# would overlap its neighbours; such a cell takes the faster Vt at its own size, or stays as it was.
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new || [regsub {_ASAP7_75t_(L|R|SL)$} $old {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]} {
+    continue
+  }
+  regexp {_ASAP7_75t_(L|R|SL)$} $new -> vt
+  set same_size [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|R|SL)$} $old "_ASAP7_75t_$vt"]]
+  $inst swapMaster [expr {$same_size ne "NULL" ? $same_size : [[ord::get_db] findMaster $old]}]
+  incr resized
+}
+puts "cells the Vt move had resized, kept at their size: $resized"
 report_slack swapped
 
 # Hold misses are taken up the other way. Each gate on a failing path, from the endpoint back to the

@@ -365,11 +365,55 @@ most runs; each row names its state.
      - 0 router markers
      - not read
      - not read
+   * - top route 5
+     - leoben_arn
+     - trunk buffers named apart from their nets, with the slice of slice route 11
+     - detailed route, then stopped (the slice changed)
+     - -11.6 after global route's repair
+     - not kept
+     - +2.1 after global route's repair
+     - 0
+     - 0 router markers
+     - not kept
+     - not kept
+   * - slice route 12
+     - arn_slice
+     - commit c3fc853, pins at an even pitch, Vt stage
+     - GDS, views and signoff (SIGNOFF PASS)
+     - +6.51 signoff (-14.21 routed, before ECO)
+     - 0
+     - +5.28 signoff
+     - 0
+     - 0 router markers, 0 DRC, 0 LVS
+     - 7,004 (cells)
+     - 54%
+   * - top clock 8
+     - leoben_arn
+     - against slice route 12, stock tree segments
+     - clock tree, stopped in hold repair
+     - not kept (target 735.5 ps, over the 595 ps cap)
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - top route 6
+     - leoben_arn
+     - commit c3fc853, tree repeaters, against slice route 12
+     - see ``top_final.rst``
+     - -43.4 after global route's repair
+     - not kept
+     - -17.0 after global route
+     - 0
+     - 0 router markers after the ECO stage
+     - see ``top_final.rst``
+     - see ``top_final.rst``
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
-``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst`` and ``flat_timing.rst``, with the pictures ``arn_slice_place.png``,
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst`` and ``top_final.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` (the top placed with the flow of commit ``b1140a0``),
-``arn_slice_final.png`` (the slice of ``slice_eco.rst`` after its ECO stage), ``leoben_arn_final.png`` (the top of ``top_eco.rst``) and ``arn_slice_m2_route.png`` (the
+``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (the top of ``top_final.rst``) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).
