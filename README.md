@@ -10,40 +10,31 @@ as four identical hardened slices (`arn_slice`) and a top (`leoben_arn`).
 
 ![final top level](runs/leoben_arn_final.png)
 
-The top level after its ECO stage (flow of commit `454c1bb`): the four
+The top level at its final stage (flow of commit `e60e515`): the four
 slices in two rows around the spine, the egress SRAMs in the west column.
 
 ## Status
 
-The design is not signed off. RTL is frozen at commit `3fcafc5`; two later
-changes to the top's skid buffers, each with its reason, are listed in
-`doc/plan.rst` (RTL freeze). Both levels now reach GDS with the flow of
-commit `454c1bb`: the slice with M2 rails, the clock stage's leaf split,
-the scan order by clock gate and the ECO stage in rounds
-(`runs/slice_eco.rst`), and the top on its seventh clock run, ECO'd with
-the routed slice's views (`runs/top_eco.rst`). The figures below come from
-that build and from its signoff runs, unless a row says otherwise.
+The design is not signed off. The slice signs off: `signoff run` gives
+SIGNOFF PASS with 26 checks on its layout of commit `c3fc853`
+(`runs/slice_pins.rst`), after its pins were spread at an even pitch
+(one change to the pin positions after the RTL freeze, with its reason in
+`doc/plan.rst`) and the new Vt stage took up the last setup, hold and slew
+misses on the routed database (`runs/vt_stage.rst`). RTL is frozen at
+commit `3fcafc5`; two later changes to the top's skid buffers, each with
+its reason, are listed in `doc/plan.rst` (RTL freeze).
 
-The slice passes 21 of its signoff checks, among them static IR drop,
-clock slew, equivalence, the bench on the final netlist, gate-level
-simulation, coverage and mutants. It misses setup by 32.1 ps and hold by
-5.6 ps, and its routing check counts 164 markers and its LVS check 16
-shorts, all in one box of about 20 x 7 um below the pin edge where the
-input registers and their buffers crowd; the next slice layout starts
-from placement there. The top routes with no marker and misses setup by
-108.5 ps on the gamma bank's path to the residual skid's clock gates. Its
-signoff run (`runs/top_eco.rst`) passes 14 checks, among them routing,
-the bench on the final netlist, coverage, constraints and mutants, and
-fails slack, electrical, clocks, DRC and LVS (shorts and M4 markers that
-come from the slice). Seven checks (RTL, structure, crossings,
-equivalence, power, IR drop and gate-level simulation) could not run,
-because Yosys refuses the final netlist, and the parasitics check fails,
-for one cause: each buffer of the top's clock trunk has the name of the
-net it drives. The first flat timing of the assembled design
-(`runs/flat_timing.rst`) reads 153.8 ps of `clk` skew between the slices'
-flops and the top's, and slice inputs up to 757 ps late against 300 ps,
-with the same trunk nets unannotated, so the rebudget of the slice
-constraints waits for a top clock run with distinct names.
+The top was rebuilt against that slice with the flow of commit `e60e515`
+(`runs/top_final.rst`) and reaches GDS, with no router marker, but no
+signoff run has read it yet. Its final stage misses setup by 72.2 ps on
+the gamma bank's path into the residual skid's head gate, about 320 um
+across the spine, and hold by 49.7 ps. The last signoff run of the top
+(`runs/top_eco.rst`, commit `454c1bb`, against the earlier slice) is
+the latest one; the seven checks that Yosys stopped there should run now
+that the trunk buffers are named apart from their nets (commit `46ed1f1`),
+which has not been seen yet. The first flat timing of the assembled
+design (`runs/flat_timing.rst`) is from the same earlier layouts, so the
+rebudget of the slice constraints still waits.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -56,48 +47,39 @@ Closed:
   the top, one of them for the `axi_clk` flops); the shift simulation
   flushes all 4 slice chains and all 9 top chains of the final netlists
   of commit `454c1bb`.
-- The slice's static IR drop and clock slew (`runs/slice_grid.rst`,
-  `runs/slice_eco.rst`).
-- Both levels to GDS with the committed flow, the ECO stage included (the
-  slice's ECO run was started with two cells already listed, as
-  `runs/slice_eco.rst` says; a clean `make signoff` has not been run).
+- The slice, signed off (SIGNOFF PASS, commit `c3fc853`,
+  `runs/slice_pins.rst`).
+- Both levels to GDS with the committed flow, ECO and Vt stages included,
+  each level built from its floorplan or link stage by make; a clean
+  `make signoff` from an empty build folder has not been run.
 - Coverage at 100% of lines and branches at both levels, in CI.
 - The project's own checks (Vt mix, utilization, channels, latencies, a
   four-state reset simulation, scan shift, flat timing with per-port slice
   budgets, insertion and skew), each seen to fail on a bad input; on the
-  final layouts the Vt mix, utilization, channels, latencies and reset
-  checks pass, and flat timing fails as described above.
+  layouts of commit `454c1bb` the Vt mix, utilization, channels, latencies
+  and reset checks passed and flat timing failed; they have not run on the
+  layouts of commit `e60e515`.
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- Slice: setup -32.1 ps (`u_input.step` into lane 1's three-input adder),
-  hold -5.6 ps at a row buffer write data pin, 164 router markers, 16
-  shorts and 28 DRC markers in the crowded box below the pin edge, and 8
-  data pins of lane 0's rescale multiplier at 353 ps against the 320 ps
-  slew limit.
-- Top: the clock trunk's buffers share their nets' names
-  (`flow/cts_top.tcl`), which leaves 822 nets without parasitics and
-  stops seven signoff checks; setup -108.5 ps and slew up to 389 ps on
-  the gamma bank's path into the residual skid; clock slew up to 128.8 ps
-  on 12 register pins; 44 V1.S.3 markers over the spine; 14 shorts that
-  come from the slice's shorts. The ECO stage times its new nets without parasitics, which
-  hid both levels' final setup misses from its repair.
-- Flat timing: skew across both levels, hold at the fast corner (-21.6 ps)
-  and the slice port budgets, to be read again once the trunk is
-  annotated; then the rebudget of the slice constraints.
-- Surviving mutants, which need better tests: at the top, `~test_mode`
-  stuck at 1 in the gamma store's read enable (`rtl/arn_regfile_128x64.sv`)
-  and `head_ok` stuck at 1 in the reply table's completion
-  (`rtl/arn_top_reply_table.sv`); in the slice, an inverted clock at one
-  row buffer operand gate and an inverted constant in `step + 1'b1`
-  (`rtl/arn_slice_input.sv`).
+- Top: a signoff run on the layout of commit `e60e515`; setup -72.2 ps on
+  the gamma bank's path into the residual skid (a register stage or a
+  placement of its cone near the skid is needed) and hold -49.7 ps, whose
+  path has not been read; slew up to 444.9 ps; the 44 V1.S.3 markers
+  over the spine, at the M1-to-M5 via stacks of the top's grid (the slice
+  lost its markers with M2 rails).
+- Flat timing on the new layouts of both levels, then the rebudget of the
+  slice constraints.
 - The top has about 53,400 logic cells after synthesis, against 45,000
   allowed by the size check (1.5 times the ceiling of 30,000).
+- Three surviving mutants (top #105, slice #4 and #109) are shown to be
+  equivalent at the ports in `runs/mutants.rst`; signoff still counts
+  them as survivors, within its limits.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff: setup -32.1 ps, hold -5.6 ps; top final stage: setup -108.5 ps, hold +3.5 ps (flow extraction) | `runs/slice_eco.rst`, `runs/top_eco.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff: setup +6.5 ps, hold +5.3 ps; top final stage: setup -72.2 ps, hold -49.7 ps (flow extraction) | `runs/slice_pins.rst`, `runs/top_final.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
 | row interval | at most 128 cycles | 128 | `make check-latency` |
@@ -105,18 +87,18 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
 | slice size | about 26,000 cells | 46,505 cells after synthesis | `build/arn_slice/vt_mix.txt` |
 | top size | about 15,000 cells, ceiling 30,000 | about 53,400 logic cells after synthesis | open |
-| SLVT share | at most 25% of cells | slice 2.2% (54,628 cells), top 5.6% (80,816), whole design 3.1% on the final netlists | `make check-vt-mix` |
-| slice utilization | 54% | 53.39% on the final slice | `make check-utilization` |
-| channels between slices | at most 12 um | 11.98 um on the final top | `make check-channels` |
+| SLVT share | at most 25% of cells | slice 3.8% (55,739 cells), top 6.6% (82,604) on the final netlists of commit `e60e515` | `build/<level>/6_final_vt.txt` |
+| slice utilization | 54% | 54% on the final slice (flow report); `make check-utilization` last read 53.39% on the slice of commit `454c1bb` | `runs/slice_pins.rst` |
+| channels between slices | at most 12 um | 11.98 um (top of commit `454c1bb`; the floorplan is unchanged) | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 549.34 x 299.70 um (1.83:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
-| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M2-M5 with 191 router markers left; top routed on M2-M7 with none | `runs/slice_eco.rst`, `runs/top_eco.rst` |
+| routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M2-M5, no marker, signoff routing passes; top routed on M2-M7 with no marker | `runs/slice_pins.rst`, `runs/top_final.rst` |
 | insertion delay, skew | 595 ps, 714 ps, skew 100 ps | flat timing, slow: `clk` latest register 559.6 ps, skew 153.8 ps; `axi_clk` 534.7 ps, skew 9.6 ps; the top's trunk nets have no parasitics there, so these are not final | `runs/flat_timing.rst` |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.28% VDD, 0.28% VSS; top not run (its netlist stops Yosys, see Status) | `runs/slice_eco.rst` |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.24% VDD, 0.34% VSS; top not run | `runs/slice_pins.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
-| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (final netlists) | `make scan-shift` |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (final layout's signoff run); top 29 of 30 and 19 of 20 (final layout's signoff run); each level has two survivors, listed as open | signoff |
+| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (netlists of commit `454c1bb`; not run on the new ones) | `make scan-shift` |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (signoff run of commit `c3fc853`); top 30 of 30 and 19 of 20 with the new test (`signoff run --only bench,mutants`) | `runs/mutants.rst` |
 
 Figures that rest on ideal clocks, on placement estimates of the wires or on
 the fakeram models, which have only a typical timing view, are estimates.
