@@ -739,3 +739,13 @@ as an ECO on the frozen design.
      - The clock gates of the skid buffer's data registers are restored.
      - With load enables the placed top missed setup by 297.6 ps after
        repair, against 4.25 ps with the gates (``runs/top_clock.rst``).
+   * - this commit
+     - The ingress's gamma hold is a register, loaded from the next state of
+       the slot table and the bank bit, so that it equals the combinational
+       comparison in every cycle. The reply table's valid bits are a packed
+       array. The slice RTL is unchanged.
+     - The top's signoff run on the layout of commit ``e60e515``: setup
+       -72.2 ps from ``u_ingress/bank`` through that comparison to the
+       residual skid's gate enable, and 7,308 registers unmatched in the
+       ``rtl`` check, since synthesis took the unpacked valid array for a
+       memory and renamed its bits (``runs/top_final.rst``).

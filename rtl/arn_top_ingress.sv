@@ -73,6 +73,9 @@ module arn_top_ingress
   logic                  bank;
   logic                  load_done;
   logic                  gamma_hold;
+  logic [SLOTS-1:0]      in_use_next;
+  logic [SLOTS-1:0]      slot_bank_next;
+  logic                  bank_next;
   logic                  header_mismatch;
   logic                  row_wait;
 
@@ -138,8 +141,6 @@ module arn_top_ingress
   // statistics cannot overflow when st_out is held off longer than the row takes
   assign slot_busy = in_use[slot] | slot_unsent[slot];
 
-  // gamma may not overwrite the bank of a row still awaiting normalization
-  assign gamma_hold = |(in_use & (slot_bank ^ {SLOTS{bank}}));
 
   // join
   assign row_take = link_valid & part_valid & res_valid & ~res_gamma & enable
@@ -210,6 +211,19 @@ module arn_top_ingress
   end
 
   // slot table
+  always_comb begin
+    in_use_next = in_use;
+    slot_bank_next = slot_bank;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (row_take && first_beat && slot == 4'(s)) begin
+        in_use_next[s] = 1'b1;
+        slot_bank_next[s] = bank;
+      end else if (row_done && release_slot == 4'(s)) begin
+        in_use_next[s] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_use <= '0;
@@ -217,14 +231,8 @@ module arn_top_ingress
       release_slot <= '0;
       slots_used <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (row_take && first_beat && slot == 4'(s)) begin
-          in_use[s] <= 1'b1;
-          slot_bank[s] <= bank;
-        end else if (row_done && release_slot == 4'(s)) begin
-          in_use[s] <= 1'b0;
-        end
-      end
+      in_use <= in_use_next;
+      slot_bank <= slot_bank_next;
       if (row_take && !started) begin
         release_slot <= link_row[3:0];
       end else if (row_done) begin
@@ -239,15 +247,29 @@ module arn_top_ingress
   end
 
   // gamma load and bank
+  assign bank_next = bank ^ (gamma_take & (gamma_count == LAST_BEAT));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gamma_count <= '0;
       bank <= 1'b0;
-    end else if (gamma_take) begin
-      gamma_count <= gamma_count + 1'b1;
-      if (gamma_count == LAST_BEAT) begin
-        bank <= ~bank;
+    end else begin
+      bank <= bank_next;
+      if (gamma_take) begin
+        gamma_count <= gamma_count + 1'b1;
       end
+    end
+  end
+
+  // Gamma may not overwrite the bank of a row still awaiting normalization. The hold is registered
+  // from the next state of the slot table and the bank bit, so that it is the same every cycle as
+  // the comparison of the registers; combinational, it set the worst path (bank to the residual
+  // skid's gate enable, across the spine).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gamma_hold <= 1'b0;
+    end else begin
+      gamma_hold <= |(in_use_next & (slot_bank_next ^ {SLOTS{bank_next}}));
     end
   end
 

@@ -25,7 +25,9 @@ module arn_top_reply_table
   localparam int TAG_BITS = ROW_BITS - ENTRY_BITS;
 
   logic [PEERS-1:0][30:0]     word [REPLY_ENTRIES];
-  logic [PEERS-1:0]           valid [REPLY_ENTRIES];
+  // packed, since synthesis takes an unpacked array written in every entry for a memory and
+  // renames its bits
+  logic [REPLY_ENTRIES-1:0][PEERS-1:0] valid;
   logic [TAG_BITS-1:0]        tag [REPLY_ENTRIES];
   logic [REPLY_ENTRIES-1:0]   tag_clock;
   logic [REPLY_ENTRIES-1:0][PEERS-1:0] word_clock;
