@@ -739,7 +739,7 @@ as an ECO on the frozen design.
      - The clock gates of the skid buffer's data registers are restored.
      - With load enables the placed top missed setup by 297.6 ps after
        repair, against 4.25 ps with the gates (``runs/top_clock.rst``).
-   * - this commit
+   * - ``cb85b32``
      - The ingress's gamma hold is a register, loaded from the next state of
        the slot table and the bank bit, so that it equals the combinational
        comparison in every cycle. The reply table's valid bits are a packed

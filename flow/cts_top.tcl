@@ -353,6 +353,54 @@ foreach {net iterm driver_x driver_y load_x load_y length} $long_segments {
 puts "tree repeaters: $repeaters"
 detailed_placement
 
+# Repeaters to far sinks. The tree builder spreads the sinks of a gated net over its whole span (the
+# partial skid's head registers lie 117 to 432 um apart) and left some 100 um from their leaf buffer.
+# A sink 40 um or more from its leaf gets repeaters at most 40 um apart, so that the padding below
+# balances it; a buffer added beside it after routing came late by up to 109 ps and broke hold.
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_location $iterm] load_x load_y
+    set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$length >= 40.0} {
+      lappend far_sinks $net $iterm $driver_x $driver_y $load_x $load_y $length
+    }
+  }
+}
+set far_repeaters 0
+foreach {net iterm driver_x driver_y load_x load_y length} $far_sinks {
+  set steps [expr {max(2, int(ceil($length / 40.0)))}]
+  set input $net
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set input [clock_buffer clk_repeat_$repeaters $trunk_buffer [expr {$driver_x + $fraction * ($load_x - $driver_x)}] \
+      [expr {$driver_y + $fraction * ($load_y - $driver_y)}] $input]
+    incr repeaters
+    incr far_repeaters
+  }
+  $iterm disconnect
+  $iterm connect $input
+  puts "[[$iterm getInst] getName]: [expr {$steps - 1}] repeaters to a sink [format %.1f $length] um from its leaf"
+}
+puts "far sinks: [expr {[llength $far_sinks] / 7}], repeaters: $far_repeaters"
+detailed_placement
+
 # memories on the free leaf nearest their clock pin; a gated leaf would stop them with its enable
 set free_leaves {}
 set pending [list $free_net]

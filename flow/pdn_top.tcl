@@ -8,16 +8,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# M1 rails and M5 straps in the top's own rows; M6 and M7 run over the whole die, slices included;
-# M8 and M9 carry power only, from the bumps
+# M1 rails doubled on M2 and M5 straps in the top's own rows; M6 and M7 run over the whole die,
+# slices included; M8 and M9 carry power only, from the bumps
+# the via stacks from M1 straight to M5 broke the deck's V1 spacing (V1.S.3) beside the straps; the
+# M2 rails take the M1 vias along the rails, as in the slice
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.9
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.4 -pitch 16.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 14.4 -pitch 32.0 -offset 8.0
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # cut pitches above M6 that the rule deck accepts
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -163,5 +167,134 @@ set skid_control {*.in_ready* *.out_valid* *.skid_valid* *.head_held* *.skid_hel
 foreach {port skid} {fab_wb_ready u_wb/u_out_skid st_out_ready u_stat/u_out_skid} {
   place_beside_pin $port [lmap pattern $skid_control {string cat $skid $pattern}]
 }
+
+# Data registers of the wide port skids beside their own pins. Left to the placer, each bit went
+# towards the slice it feeds, so that the link skid's registers spread over 492 um and the partial
+# skid's over 485 um; their clock trees then left registers 100 um from a leaf, 162 ps from the
+# mean of the port registers.
+proc port_of_register {name} {
+  if {![regexp {^(u_ingress/u_(link|part|res)_skid|u_wb/u_out_skid)\.(out_data|g_skid\.skid_data)\\\[(\d+)\\\]} \
+    $name -> skid stream kind bit]} {
+    return ""
+  }
+  switch $stream {
+    link {
+      return [expr {$bit < 256 ? "lnk_in_data\[$bit\]" : "lnk_in_header\[[expr {$bit - 256}]\]"}]
+    }
+    part {
+      return "fab_part_data\[$bit\]"
+    }
+    res {
+      return [expr {$bit < 256 ? "fab_res_data\[$bit\]" : "fab_res_gamma"}]
+    }
+    default {
+      return "fab_wb_data\[$bit\]"
+    }
+  }
+}
+
+# rows of a strip along one edge, and what the strip already holds in each row; beside the egress
+# memories the rows end at their keep-out, inside the strip
+proc edge_strip {west x_low x_high} {
+  global block strip_rows strip_used
+  set strip_rows($west) {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x_high && [$box xMax] > $x_low} {
+      lappend strip_rows($west) $row
+      set strip_used($west,[$box yMin]) {}
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [info exists strip_used($west,[$box yMin])]} {
+      lappend strip_used($west,[$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+set core [$block getCoreArea]
+set reach [expr {12 * $dbu}]
+set strip_low(1) [expr {[$core xMin] + 2 * $dbu}]
+set strip_low(0) [expr {[$core xMax] - 2 * $dbu - $reach}]
+foreach west {0 1} {
+  edge_strip $west $strip_low($west) [expr {$strip_low($west) + $reach}]
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  set port [port_of_register [$inst getName]]
+  if {$port ne ""} {
+    lappend registers $inst $port
+  }
+}
+set placed_registers 0
+foreach {inst port} $registers {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port for [$inst getName]"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set west [expr {[$box xMax] <= [$core xMin] + $dbu}]
+  set x_low $strip_low($west)
+  set x_high [expr {$x_low + $reach}]
+  set width [[$inst getMaster] getWidth]
+
+  # nearest row first, and in each row the site nearest the edge
+  set rows {}
+  foreach row $strip_rows($west) {
+    set row_box [$row getBBox]
+    set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+    if {$distance <= 10 * $dbu} {
+      lappend rows [list $distance $row]
+    }
+  }
+  set done 0
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set row_y [[$row getBBox] yMin]
+    set site [[$row getSite] getWidth]
+    set row_x [[$row getBBox] xMin]
+    set first [expr {$row_x + ((max($x_low, $row_x) - $row_x + $site - 1) / $site) * $site}]
+    set last [expr {$row_x + ((min($x_high, [[$row getBBox] xMax]) - $width - $row_x) / $site) * $site}]
+    if {$west} {
+      set step $site
+      set x $first
+    } else {
+      set step [expr {-$site}]
+      set x $last
+    }
+    for {} {$x >= $first && $x <= $last} {incr x $step} {
+      set free 1
+      foreach taken $strip_used($west,$row_y) {
+        lassign $taken taken_low taken_high
+        if {$x < $taken_high + $site && $x + $width + $site > $taken_low} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        lappend strip_used($west,$row_y) [list $x [expr {$x + $width}]]
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      break
+    }
+  }
+  if {!$done} {
+    error "no room beside $port for [$inst getName]"
+  }
+  incr placed_registers
+}
+puts "port skid registers beside their pins: $placed_registers"
 
 write_db $out/3_pdn.odb

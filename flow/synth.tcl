@@ -42,6 +42,17 @@ foreach module $::env(FLOW_BLACKBOX) {
   }
 }
 
+# The registers of these modules are copies that the floorplan places apart, one set beside each
+# slice, so the equal ones must not be merged into one register that drives every slice.
+if {[llength $::env(FLOW_SEPARATE_REGISTERS)]} {
+  yosys proc
+  foreach module $::env(FLOW_SEPARATE_REGISTERS) {
+    # the reader names each module after its parameters and instance
+    setattr -set keep 1 $module*/t:\$dff
+    puts "registers kept apart in $module: [tee -q -s result.string select -count $module*/t:\$dff]"
+  }
+}
+
 # keep the main units as modules, flatten the small ones
 synth -top $design -run :fine
 setattr -mod -set gate_cost_equivalent 1 =A:liberty_cell =A:blackbox

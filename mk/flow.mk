@@ -17,6 +17,7 @@ arn_slice_CTS_ENV :=
 arn_slice_CTS_WORDS :=
 arn_slice_BLACKBOX :=
 arn_slice_KEEP_COST := 2000
+arn_slice_SEPARATE_REGISTERS :=
 arn_slice_TOP_LAYER := M5
 # tracks held in reserve by the global route, for its first route and for the route after repair;
 # the lower layers carry most pin access, so they keep more; with 0.45 on M2 the first route ended
@@ -44,6 +45,8 @@ leoben_arn_DENSITY := 0.60
 leoben_arn_STITCH_INPUTS := $(FLOW_BUILD)/arn_slice/scan_chains.txt
 leoben_arn_BLACKBOX := arn_slice
 leoben_arn_KEEP_COST := 2000
+# the spine's register sets towards the slices
+leoben_arn_SEPARATE_REGISTERS := arn_top_spine
 leoben_arn_TOP_LAYER := M7
 # the spine has only M2, M4 and M6 east-west; at the slice's figures the first route left 450
 # horizontal overflows there after three rounds, at these 4
@@ -111,11 +114,11 @@ $(2)-gds: $$($(1)_DIR)/6_final.gds
 
 $$($(1)_DIR)/synth.hash: $(FLOW_LIB_DIR)/libs.done FORCE
 	$(FLOW_STAMP) $$@ flow/synth.tcl flow/abc_speed.script $$($(1)_RTL) $(FLOW_SYNTH_LIBS) \
-	  -- $$($(1)_RTL) $$($(1)_BLACKBOX) $$($(1)_KEEP_COST)
+	  -- $$($(1)_RTL) $$($(1)_BLACKBOX) $$($(1)_KEEP_COST) $$($(1)_SEPARATE_REGISTERS)
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.hash
 	mkdir -p $$($(1)_DIR)/logs
 	$$($(1)_ENV) FLOW_RTL="$$($(1)_RTL)" FLOW_BLACKBOX="$$($(1)_BLACKBOX)" FLOW_KEEP_COST=$$($(1)_KEEP_COST) \
-	  FLOW_MACRO_LIBS="$(FLOW_SYNTH_LIBS)" \
+	  FLOW_SEPARATE_REGISTERS="$$($(1)_SEPARATE_REGISTERS)" FLOW_MACRO_LIBS="$(FLOW_SYNTH_LIBS)" \
 	  FLOW_PERIOD_PS=1000 yosys -q -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl
 	python3 flow/vt_mix.py $$@ | tee $$($(1)_DIR)/vt_mix.txt
 
