@@ -216,12 +216,18 @@ proc edge_strip {west x_low x_high} {
   }
 }
 
+# Each register keeps twice its width free on both sides in its row, and once its width in the narrow
+# west strip. Packed at the pin, the input paths' hold buffers, about three a bit, filled the edge to
+# over 100% of its sites, and the detailed route stood at 3,347 markers after nine passes. The east
+# column is 40 um wide; in the west the egress memories stand 12 um from the edge, so rows up to
+# 20 um from the pin are taken.
 set core [$block getCoreArea]
-set reach [expr {12 * $dbu}]
+set reach(1) [expr {12 * $dbu}]
+set reach(0) [expr {30 * $dbu}]
 set strip_low(1) [expr {[$core xMin] + 2 * $dbu}]
-set strip_low(0) [expr {[$core xMax] - 2 * $dbu - $reach}]
+set strip_low(0) [expr {[$core xMax] - 2 * $dbu - $reach(0)}]
 foreach west {0 1} {
-  edge_strip $west $strip_low($west) [expr {$strip_low($west) + $reach}]
+  edge_strip $west $strip_low($west) [expr {$strip_low($west) + $reach($west)}]
 }
 
 set registers {}
@@ -241,15 +247,16 @@ foreach {inst port} $registers {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set west [expr {[$box xMax] <= [$core xMin] + $dbu}]
   set x_low $strip_low($west)
-  set x_high [expr {$x_low + $reach}]
+  set x_high [expr {$x_low + $reach($west)}]
   set width [[$inst getMaster] getWidth]
+  set gap [expr {$west ? $width : 2 * $width}]
 
   # nearest row first, and in each row the site nearest the edge
   set rows {}
   foreach row $strip_rows($west) {
     set row_box [$row getBBox]
     set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
-    if {$distance <= 10 * $dbu} {
+    if {$distance <= 20 * $dbu} {
       lappend rows [list $distance $row]
     }
   }
@@ -272,7 +279,7 @@ foreach {inst port} $registers {
       set free 1
       foreach taken $strip_used($west,$row_y) {
         lassign $taken taken_low taken_high
-        if {$x < $taken_high + $site && $x + $width + $site > $taken_low} {
+        if {$x < $taken_high + $gap && $x + $width + $gap > $taken_low} {
           set free 0
           break
         }
