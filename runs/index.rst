@@ -409,11 +409,22 @@ most runs; each row names its state.
      - 0 router markers after the ECO stage
      - see ``top_final.rst``
      - see ``top_final.rst``
+   * - top route 7
+     - leoben_arn
+     - commit cb85b32, port registers at the pins, against slice route 12
+     - detailed route, stopped
+     - -93.1 after global route's repair
+     - not kept
+     - not kept
+     - 0
+     - 3,347 router markers after nine passes
+     - not kept
+     - not kept
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
-``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst`` and ``top_final.rst``, with the pictures ``arn_slice_place.png``,
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst`` and ``top_ports.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` (the top placed with the flow of commit ``b1140a0``),
 ``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (the top of ``top_final.rst``) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).
