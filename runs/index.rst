@@ -420,6 +420,17 @@ most runs; each row names its state.
      - 3,347 router markers after nine passes
      - not kept
      - not kept
+   * - top route 8
+     - leoben_arn
+     - commit cb85b32, spaced port registers (flow of commit 4765b01)
+     - detailed route, stopped after three passes
+     - -31.4 after global route's repair
+     - not kept
+     - +82.2 after global route
+     - 0
+     - 3,524 router markers after three passes
+     - not kept
+     - not kept
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,

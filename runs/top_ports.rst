@@ -79,3 +79,37 @@ hold repair added about three buffers a bit next to registers that had
 been packed a site apart. The registers now keep twice their width free on
 each side in their row (once in the narrow west strip, beside the egress
 memories), within 30 um of the east edge and 12 um of the west edge.
+
+Second run
+----------
+
+The same flow with the spaced registers (commit ``4765b01``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - placement, setup (ideal clocks)
+     - +0.3 ps
+   * - clock stage
+     - top registers 337.6 to 490.0 ps before padding, target 478.3 ps, 34 far sinks with a repeater each, 1,029 delay buffers, 11,657 hold buffers
+   * - global route, after repair
+     - setup -31.4 ps (``scan_in[2]`` to its register), -14.8 ps inside (``u_wb/space`` to the residual skid's head gate), hold +82.2 ps, no overflow
+   * - detailed route
+     - 3,524 markers after three passes, against 469 after three passes on the top of commit ``e60e515``
+
+The route was stopped after its third pass. The passes' tables point at M2. Of the third pass's markers,
+2,103 are end-of-line keep-outs on M2 and 1,802 on M4, against 60 and 42 in
+the third pass of the route of commit ``e60e515``, whose grid had no M2 rails::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0    563     37    451     16    767     14    108      2    107      1      3
+    eolKeepOut           0   2103      0    634      0   1802      0    393      0    144      0     12
+
+The M2 rails take one M2 track in each row, which the slice, at 54%
+utilization, could spare, while the top's spine stands at 90 to 99% of its
+sites in 5 um bins. Which of the two changes (M2 rails, port registers at
+the edges) costs the markers has not been separated by a run. The next run is
+to take the rails out, with the V1 spacing met by a cut pitch on the M1-to-M5
+connection instead, and to be judged at the third pass of the detailed route.

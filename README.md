@@ -37,8 +37,9 @@ The RTL and flow changes that these results call for are committed
 a register, the reply table's valid bits packed, the spine's per-slice
 registers kept apart in synthesis, M2 rails in the top's grid, the port
 skids' registers beside their pins and repeaters to far clock sinks. A top
-built with them has not reached signoff yet; its state is given in
-`runs/top_ports.rst`.
+built with them reached global route at -31.4 ps, against -43.4 ps, but its
+detailed route did not converge, and it has not reached signoff
+(`runs/top_ports.rst`).
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -64,8 +65,10 @@ Closed:
   input.
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- Top: the misses of its signoff run above, and a signoff run on a layout
-  of the committed flow.
+- Top: the misses of its signoff run above, and a layout of the committed
+  flow, whose detailed route did not converge (3,524 markers after three
+  passes, most of them end-of-line keep-outs on M2 and M4;
+  `runs/top_ports.rst`).
 - Power and IR drop at the top: the locked `macro_mw.fakeregfile_128x64`
   names a memory that stands inside the slice, and signoff stops on it.
 - Flat timing: clk insertion 731.4 ps and skew 240.4 ps at the slow
