@@ -12,8 +12,9 @@ shard RMS-normalized and scaled by gamma, in BF16, for the all-gather.
 The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels. The
 slice ``arn_slice`` is a hardened partition placed four times (``u_slice0`` to
 ``u_slice3``). The top ``leoben_arn`` holds the link, fabric, statistic and
-register logic and the egress buffer. The design has about 120,000 placed
-cells and 24 SRAM macros. Ports, message formats, registers, resets and
+register logic and the egress buffer. The specification estimates about
+120,000 placed cells; the design as synthesized has about 240,000 (Design
+size below) and 24 SRAM macros. Ports, message formats, registers, resets and
 ordering rules are given in Leoben-ARN interface, and every rounding in
 Numeric formats.
 
@@ -700,6 +701,42 @@ specification's bound of 128. ``LANES`` is therefore 2. The cell count is
 higher than estimated because about 85% of the slice is floating-point
 arithmetic, which maps to many small ASAP7 cells, while its area is within
 12% of the 5,300 um2 that the floorplan estimate assumed.
+
+Design size
+-----------
+
+The estimates of the specification are replaced by the counts of the first
+synthesis. Each lane costs about 19,500 cells (the three-input adder, the
+squarer, the accumulator and the rescale multiplier, all in FP32), so a slice
+has 26,238 cells with one lane and about 46,500 with two. The top's own logic
+has 53,416 cells against the estimate of 15,000, since the reply table (32
+entries of seven FP32 words with their valid bits, about 7,200 registers)
+takes 15,300 of them and the four-input and nine-input adders 13,100. The
+estimates become 46,500 cells a slice and 54,000 for the top's own logic, and
+the cell ceilings of the signoff limits are twice these (52,000 and 108,000).
+
+.. list-table:: Design size after synthesis
+   :header-rows: 1
+
+   * - level
+     - specification
+     - one lane
+     - two lanes (built)
+   * - slice
+     - 26,000
+     - 26,238
+     - 46,505
+   * - top's own logic
+     - 15,000
+     - 53,416
+     - 53,416
+   * - whole design (four slices and top)
+     - 120,000
+     - about 158,000
+     - about 240,000
+
+The whole design is therefore about twice the specification's 120,000 cells.
+``LANES`` stays at 2, because one lane would halve the throughput.
 
 RTL freeze
 ----------

@@ -27,3 +27,7 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 208.656 x 117.18 um for 54% utilization
+max = 24451

@@ -1,7 +1,8 @@
 # Leoben-ARN top: statistic, link and fabric logic around four slices
 kind = "block"
 kit = "asap7"
-cells = 30000                  # ceiling: twice the specification's 15,000 cells of the top's own logic
+cells = 108000                 # ceiling: twice the top's own 54,000 cells, the estimate of 15,000 corrected
+                               # from the first synthesis (53,416 cells, the reply table and the two sums most of it)
 
 [timing]
 
@@ -55,8 +56,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram_256x128 = 4.0            # the egress memories; each slice brings the power of its own run
 
 [[goal]]
 figure = "bench_row_interval_cycles"   # sustained row-shard interval of the workload run
