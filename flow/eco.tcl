@@ -164,30 +164,8 @@ foreach {pin net leaf_net} $far_moves {
 }
 puts "registers moved to another leaf: [llength [lmap {pin net leaf_net} $far_moves {set pin}]]"
 
-# a register 60 um or more from its leaf, with no leaf of its tree near, gets a buffer of its own
-# beside it, which the legalization below places
-set far_index 0
-set far_cells {}
-foreach {pin net} $far_buffers {
-  set register [$pin getInst]
-  set name clk_far_$far_index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] ${name}_buf]
-  $buffer setLocation {*}[$register getLocation]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $pin disconnect
-  $pin connect $output
-  puts "[$register getName]: clock through ${name}_buf on [$net getName]"
-  dict set marked [$net getName] $net
-  lappend far_cells ${name}_buf
-  incr far_index
-}
-
 # nothing to mend: the routed database goes on as it is
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![dict size $marked]} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![dict size $marked] && ![llength $far_buffers]} {
   write_db $out/5_4_eco.odb
   exit
 }
@@ -208,13 +186,29 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
 }
-# the buffers of far registers count as new, so that the legalization moves them off their register
-foreach name $far_cells {
-  dict unset before $name
-}
-
 remove_fillers
 global_route -start_incremental
+
+# A register 60 um or more from its leaf, with no leaf of its tree near, gets a buffer of its own
+# beside it, which the legalization below places. The buffers are made inside the incremental route,
+# which then routes their nets; made before it, 14 of 26 such nets at the top were left open.
+set far_index 0
+foreach {pin net} $far_buffers {
+  set register [$pin getInst]
+  set name clk_far_$far_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] ${name}_buf]
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin disconnect
+  $pin connect $output
+  puts "[$register getName]: clock through ${name}_buf on [$net getName]"
+  dict set marked [$net getName] $net
+  incr far_index
+}
 repair_design
 # no cell grows, so that the unchanged cells can stay locked around the new ones: a cell sized up in
 # place overlaps its neighbours, and moving the grown cells to legal sites left the router's first

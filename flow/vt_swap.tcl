@@ -59,8 +59,11 @@ foreach round {1 2 3} {
 # The resizer stops in the global router's callback (signal 11 in addDirtyNet) unless an incremental
 # global route is open, and that route drops the wires of every swapped cell's nets. The swaps are
 # therefore made again on a second copy of the routed database, which no router watches.
+# Only master changes can be carried to that copy: a pin swap, which the resizer also made under this
+# sequence (12 at the top), changed the timing here but not in the written database, whose final
+# slack was then 53 ps worse than this stage's own figure.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -sequence vt_swap
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -sequence vt_swap -skip_pin_swap
 # The Vt move may also take a larger cell of the faster Vt (AND5x1 to AND5x2 at the top), which
 # would overlap its neighbours; such a cell takes the faster Vt at its own size, or stays as it was.
 set resized 0
@@ -132,11 +135,25 @@ odb::read_db $routed $::env(FLOW_INPUT_DB)
 set routed_block [[$routed getChip] getBlock]
 set swaps 0
 foreach inst [$block getInsts] {
+  set routed_inst [$routed_block findInst [$inst getName]]
+  if {$routed_inst eq "NULL"} {
+    error "[$inst getName] is not in the routed database"
+  }
   set master [[$inst getMaster] getName]
   if {[dict get $before [$inst getName]] ne $master} {
-    [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+    $routed_inst swapMaster [$routed findMaster $master]
     incr swaps
   }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    set routed_net [[$routed_inst findITerm [[$pin getMTerm] getName]] getNet]
+    if {($net eq "NULL") != ($routed_net eq "NULL") || ($net ne "NULL" && [$net getName] ne [$routed_net getName])} {
+      error "[$inst getName]/[[$pin getMTerm] getName] changed its net, which the Vt stage does not carry"
+    }
+  }
+}
+if {[llength [$block getInsts]] != [llength [$routed_block getInsts]]} {
+  error "the Vt stage added or removed cells, which it does not carry"
 }
 puts "Vt swaps: $swaps"
 odb::write_db $routed $out/5_5_swap.odb
