@@ -572,30 +572,36 @@ R180, so that every pin edge faces the spine.
      - 429
      - 10
    * - west column
-     - 80
+     - 140
      - full height
    * - east column
      - 40
      - full height
    * - top
-     - 549.34
+     - 609.34
      - 299.70
 
-The width is 80 + 208.66 + 12 + 208.66 + 40 um, rounded to whole sites, and
-the height 117.18 + 54 + 117.18 + 10 um, rounded to whole rows, 1.83:1. The
-spine carries the ingress join, the slice registers and the statistic logic at
-its centre, so the scale and gamma bank reach the four slices over equal
-distances and one register hop covers the far slice on M6 and M7. The wide
+The width is 140 + 208.66 + 12 + 208.66 + 40 um, rounded to whole sites, and
+the height 117.18 + 54 + 117.18 + 10 um, rounded to whole rows, 2.03:1. The
+spine carries the ingress join and the per-slice registers, whose scale and
+gamma bank reach the four slices over equal distances from its centre, and
+one register hop covers the far slice on M6 and M7. The wide
 streams run along the spine rather than over the slices. A 40 um spine held
 6,740 um2 of the top's cells (43%, the placer's density limit) and its global
 route overflowed 4,203 times, nearly all on horizontal layers where the reply
 table meets the wide streams. At 54 um the spine is 31% full and the same
 route overflows 9 times. The strip north of the slices holds the registers of
 the AXI, clock and test ports, which detailed placement could not fit
-otherwise. The west column holds the link registers, the egress logic and the
-four egress SRAMs in two mirrored pairs, one above the other, with their pin
-edges facing the logic. The east column holds the fabric registers, and the
-AXI slave sits on the north edge above the centre. The top routes on M1 to M7
+otherwise. The west column holds, from the edge inwards, the link port
+registers in a 12 um strip, the four egress SRAMs in two mirrored pairs with
+the egress gather in the 30 um between them, their pin edges facing it, and a
+60 um strip for the statistic unit beside the ``st_*`` pins. With a west
+column of 80 um the reply table and the two sums had been placed in the west
+half of the spine, where the tree, hold and repair cells took 5 um bins to 88
+to 96% of their sites by the global route. The east column holds the fabric
+skids and the write-back, and the AXI slave sits on the north edge above the
+centre. Each of the three units starts its global placement at the centre of
+its column (``flow/pdn_top.tcl``). The top routes on M1 to M7
 and few of its signals cross the slices.
 
 Clocks and resets

@@ -510,12 +510,18 @@ unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 
-# hold with margin for the routed parasitics and the flat timing of the assembled design; the hold
-# buffers are the platform's delay cells, which its own list bars
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold with margin for the routed parasitics and the flat timing of the assembled design, mended
+# with the platform's delay cells alone. With the plain buffers free, the resizer took BUFx2 (13 ps at
+# the fast corner) for all 11,657 hold cells, about three on each input port bit; one HB4xp67 gives
+# 34 ps for 1.4 times the area, and the same repair then needed 5,505 cells.
+set delay_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set_dont_use {BUF*_ASAP7_75t_*}
+unset_dont_use $delay_cells
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before_hold}]"
+unset_dont_use {BUF*_ASAP7_75t_*}
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

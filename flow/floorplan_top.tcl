@@ -3,8 +3,10 @@ source [file dirname [info script]]/query.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# columns and gaps around the slice array
-set west_column 80.0
+# columns and gaps around the slice array; the west column holds the link port registers, the egress
+# buffer with its gather logic between the memories, and east of them the statistic unit beside the
+# st_* pins (at 80 um the reply table and the sums went into the spine at 90 to 99% of its sites)
+set west_column 140.0
 set east_column 40.0
 set channel 12.0
 
@@ -62,7 +64,8 @@ set ram_height 84.0
 set port_strip 12.0
 set halo 2.0
 set ram_west_x [expr {round(($margin + $port_strip) / $site_width) * $site_width}]
-set ram_east_x [expr {floor(($west_x - 2 * $halo - $ram_width) / $site_width) * $site_width}]
+set gather_width 30.0
+set ram_east_x [expr {round(($ram_west_x + $ram_width + $gather_width) / $site_width) * $site_width}]
 set ram_low_y [expr {round(($south_y + $slice_height - 4.0 - $ram_height) / $m5_pitch) * $m5_pitch}]
 set ram_high_y [expr {round(($north_y + 4.0) / $m5_pitch) * $m5_pitch}]
 foreach inst $rams location [list [list $ram_west_x $ram_low_y] [list $ram_east_x $ram_low_y] \

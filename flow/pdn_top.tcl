@@ -304,4 +304,58 @@ foreach {inst port} $registers {
 }
 puts "port skid registers beside their pins: $placed_registers"
 
+# Units placed by data flow: the statistic unit east of the egress memories beside the st_* pins, the
+# egress gather between its memories, and the fabric skids and write-back in the east column; the spine
+# is left to the ingress join and the per-slice registers. Each unit's cells start at the centre of its
+# column, and the top's global placement starts from there rather than from a quadratic placement of
+# the whole netlist, which drew the reply table and both sums into the west half of the spine. Regions
+# would hold them there, but the global placer counts the whole die's macros into each region's area
+# (GPL-0304, a negative utilization) and diverges.
+set memories {}
+set slices {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 {lappend memories [list [[$inst getBBox] xMin] $inst]}
+    arn_slice {lappend slices [list [[$inst getBBox] xMin] $inst]}
+  }
+}
+set memories [lsort -integer -index 0 $memories]
+set slices [lsort -integer -index 0 $slices]
+set keep_out [expr {2 * $dbu}]
+set west_memory_edge [[[lindex $memories 0 1] getBBox] xMax]
+set east_memory_edge [[[lindex $memories end 1] getBBox] xMin]
+set east_memory_back [[[lindex $memories end 1] getBBox] xMax]
+set slice_west_edge [[[lindex $slices 0 1] getBBox] xMin]
+set slice_east_edge [[[lindex $slices end 1] getBBox] xMax]
+set unit_columns [dict create \
+  statistic [list [expr {$east_memory_back + $keep_out}] [expr {$slice_west_edge - $keep_out}]] \
+  egress [list [expr {$west_memory_edge + $keep_out}] [expr {$east_memory_edge - $keep_out}]] \
+  fabric [list [expr {$slice_east_edge + $keep_out}] [$core xMax]]]
+set unit_members [dict create \
+  statistic {u_stat/*} \
+  egress {u_egress/*} \
+  fabric {u_wb/* u_ingress/u_part_skid.* u_ingress/u_res_skid.*}]
+# the statistic output skid drives the st_out pins and starts with the rest of the netlist
+set unit_exceptions {u_stat/u_out_skid.*}
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach name [dict keys $unit_columns] {
+  lassign [dict get $unit_columns $name] x_low x_high
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] || [string match $unit_exceptions [$inst getName]]} {
+      continue
+    }
+    foreach pattern [dict get $unit_members $name] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation [expr {($x_low + $x_high - [[$inst getMaster] getWidth]) / 2}] $centre_y
+        $inst setPlacementStatus PLACED
+        incr count
+        break
+      }
+    }
+  }
+  puts [format "unit %s: %d cells start at %.1f um, its column %.1f to %.1f um" $name $count \
+    [expr {($x_low + $x_high) / 2.0 / $dbu}] [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}]]
+}
+
 write_db $out/3_pdn.odb

@@ -11,6 +11,7 @@ FLOW_COMMON := flow/open.tcl
 arn_slice_FLOORPLAN := flow/floorplan_slice.tcl
 arn_slice_PDN := flow/pdn_slice.tcl
 arn_slice_CTS := flow/cts.tcl
+arn_slice_GLOBAL := flow/global_place.tcl
 arn_slice_DENSITY := 0.45
 arn_slice_STITCH_INPUTS :=
 arn_slice_CTS_ENV :=
@@ -40,7 +41,11 @@ leoben_arn_CTS := flow/cts_top.tcl
 # the top's flops are targeted at the slice flops' arrival: trunk plus the slice tree's mean insertion
 leoben_arn_CTS_ENV = FLOW_SLICE_LATENCY_PS=$(file <$(FLOW_BUILD)/arn_slice/5_1_cts_latency.txt)
 leoben_arn_CTS_WORDS = $(file <$(FLOW_BUILD)/arn_slice/5_1_cts_latency.txt)
-leoben_arn_DENSITY := 0.60
+# the top starts its global placement from the units placed by data flow
+leoben_arn_GLOBAL := flow/global_place_top.tcl
+# at 0.60 the units' clusters stood at 64% of their sites in 5 um bins after global placement, and
+# the tree, hold and repair cells took such bins to 88 to 96% by the global route
+leoben_arn_DENSITY := 0.45
 # the top's chains pass through the slice chains, in the order that the slice stage wrote
 leoben_arn_STITCH_INPUTS := $(FLOW_BUILD)/arn_slice/scan_chains.txt
 leoben_arn_BLACKBOX := arn_slice
@@ -147,10 +152,10 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.hash
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/3_pdn.log $$($(1)_PDN)
 
 $$($(1)_DIR)/4_1_global.hash: $$($(1)_DIR)/3_pdn.odb $$($(1)_PLACE_LIBS_SLOW) FORCE
-	$(FLOW_STAMP) $$@ flow/global_place.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_PLACE_LIBS_SLOW) -- $$($(1)_DENSITY)
+	$(FLOW_STAMP) $$@ $$($(1)_GLOBAL) $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_PLACE_LIBS_SLOW) -- $$($(1)_DENSITY)
 $$($(1)_DIR)/4_1_global.odb: $$($(1)_DIR)/4_1_global.hash
 	$$($(1)_ENV) $$($(1)_PLACE_ENV) FLOW_DENSITY=$$($(1)_DENSITY) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/3_pdn.odb FLOW_SDC=$$($(1)_SDC) \
-	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/4_1_global.log flow/global_place.tcl
+	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/4_1_global.log $$(firstword $$($(1)_GLOBAL))
 
 $$($(1)_DIR)/4_2_stitch.hash: $$($(1)_DIR)/4_1_global.odb $$($(1)_STITCH_INPUTS) FORCE
 	$(FLOW_STAMP) $$@ flow/scan_stitch.tcl $(FLOW_COMMON) $$< $$($(1)_STITCH_INPUTS)
