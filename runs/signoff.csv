@@ -8,13 +8,13 @@ arn_slice,core_area_um2,24099.6
 arn_slice,die_area_um2,24450.3
 arn_slice,excepted_endpoints,0
 arn_slice,exceptions,4
-arn_slice,hold_slack_ns,0.005278
+arn_slice,hold_slack_ns,0.005268
 arn_slice,period_ns,1
 arn_slice,power_mw,48.4989
 arn_slice,setup_slack_ns,0.006506
 arn_slice,synth_cells,46505
 arn_slice,timed_endpoints,15986
-arn_slice,wire_length_um,357931
+arn_slice,wire_length_um,357933
 leoben_arn,bench_cycles,5298
 leoben_arn,bench_norm_latency_cycles,28
 leoben_arn,bench_row_interval_cycles,128
