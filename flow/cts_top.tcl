@@ -251,15 +251,62 @@ foreach pin $slice_pins {
   $pin connect [clock_buffer clk_[[$pin getInst] getName] $leaf_buffer $x $leg_y $arm($side)]
 }
 
-# taps of the top's own registers at the centre, one for the free flops and one for the clock gates,
-# so that each tree can be delayed to the slice flops' arrival on its own
-set free_net [clock_buffer clk_tap_free $tap_buffer $centre_x [expr {$centre_y + 1.0}] $centre_net]
-set gate_net [clock_buffer clk_tap_gated $tap_buffer $centre_x [expr {$centre_y - 1.0}] $centre_net]
+# Taps of the top's own registers, one for the free flops and one for the clock gates in each column,
+# so that each tree can be delayed to the slice flops' arrival on its own. The spine's taps stand at
+# the centre; the west and east columns' taps at the end of a branch along the spine to their sinks.
+# From taps at the centre alone, the tree reached the statistic unit in the west column at up to
+# 627 ps, and the register target rose to 604 ps, over the insertion cap.
+set slice_west 1e9
+set slice_east -1e9
+foreach slice $slices {
+  set box [$slice getBBox]
+  set slice_west [expr {min($slice_west, double([$box xMin]) / $dbu)}]
+  set slice_east [expr {max($slice_east, double([$box xMax]) / $dbu)}]
+}
+proc sink_column {iterm} {
+  global slice_west slice_east
+  set x [lindex [pin_location $iterm] 0]
+  expr {$x < $slice_west ? "west" : ($x > $slice_east ? "east" : "spine")}
+}
+foreach column {west spine east} {
+  set column_flops($column) {}
+  set column_gates($column) {}
+}
 foreach iterm $flop_pins {
-  $iterm connect $free_net
+  lappend column_flops([sink_column $iterm]) $iterm
 }
 foreach iterm $gate_pins {
-  $iterm connect $gate_net
+  lappend column_gates([sink_column $iterm]) $iterm
+}
+set free_taps {}
+set gate_taps {}
+foreach column {west spine east} {
+  set sinks [concat $column_flops($column) $column_gates($column)]
+  if {![llength $sinks]} {
+    continue
+  }
+  set root $centre_net
+  set tap_x $centre_x
+  if {$column ne "spine"} {
+    set tap_x [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [pin_location $iterm] 0}]] / [llength $sinks]}]
+    set steps [expr {int(ceil(abs($tap_x - $centre_x) / $trunk_step))}]
+    for {set index 1} {$index <= $steps} {incr index} {
+      set root [clock_buffer clk_branch_${column}_$index $trunk_buffer \
+        [expr {$centre_x + ($tap_x - $centre_x) * $index / $steps}] [expr {$centre_y + 3.0}] $root]
+    }
+  }
+  set suffix [expr {$column eq "spine" ? "" : "_$column"}]
+  set free_tap [clock_buffer clk_tap_free$suffix $tap_buffer $tap_x [expr {$centre_y + 1.0}] $root]
+  set gate_tap [clock_buffer clk_tap_gated$suffix $tap_buffer $tap_x [expr {$centre_y - 1.0}] $root]
+  foreach iterm $column_flops($column) {
+    $iterm connect $free_tap
+  }
+  foreach iterm $column_gates($column) {
+    $iterm connect $gate_tap
+  }
+  lappend free_taps $free_tap
+  lappend gate_taps $gate_tap
+  puts "$column: [llength $column_flops($column)] flops, [llength $column_gates($column)] clock gates, taps at [format %.1f $tap_x] um"
 }
 
 # axi_clk tap beside its port
@@ -298,7 +345,7 @@ puts "trunk and tap buffers: [llength $trunk_cells]"
 # builder splits the list itself and the escaped brackets must reach it unquoted. Without a buffer
 # every 50 um, the gated tap's net to the east column ran 400 um from one buffer and took 107 ps,
 # and the latest registers reached 603 ps.
-set tree_nets [list $free_net $gate_net $axi_tap]
+set tree_nets [concat $free_taps $gate_taps [list $axi_tap]]
 foreach iterm $gate_pins {
   lappend tree_nets [output_net [$iterm getInst]]
 }
@@ -403,7 +450,7 @@ detailed_placement
 
 # memories on the free leaf nearest their clock pin; a gated leaf would stop them with its enable
 set free_leaves {}
-set pending [list $free_net]
+set pending $free_taps
 while {[llength $pending]} {
   set pending [lassign $pending net]
   lassign [clock_loads $net] stages sinks
@@ -470,7 +517,7 @@ puts "trunk [format %.1f $trunk_arrival] ps, slice tree $slice_latency ps, regis
 foreach round {1 2 3} {
   estimate_parasitics -placement
   set roots {}
-  foreach tap [list $free_net $gate_net $axi_tap] {
+  foreach tap [concat $free_taps $gate_taps [list $axi_tap]] {
     foreach iterm [$tap getITerms] {
       if {[$iterm isOutputSignal]} {
         set root [[$iterm getInst] findITerm A]
