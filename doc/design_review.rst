@@ -55,8 +55,9 @@ section Model check.
      - Each rail's bumps are at most 32 um apart over the slices, with several
        source points under each bump and full M6 and M7 straps over the
        slices. The split is 0.4% in the slice and 1.6% at the top.
-     - signoff ``ir`` at both levels with the bump positions as sources, not
-       run yet
+     - signoff ``ir`` at both levels with the bump positions as sources:
+       slice 0.24% (VDD) and 0.34% (VSS), top 1.21% and 0.92% (runs, top
+       floorplan)
    * - R5
      - Top flops targeted at the slice's internal latency (about 280 ps) sit
        about 300 ps before the slice flops (about 580 ps), three times the
@@ -67,8 +68,9 @@ section Model check.
        stay within 30 ps of the mean. The H is rooted at the centre of the
        slice array, with the clock pin above it and the trunk in the channel
        between the northern slices.
-     - the project's insertion and skew script on the flat design, not run
-       yet
+     - the project's flat timing of the routed levels: latest ``clk``
+       register 535.5 ps, skew 91.4 ps across both levels at the slow corner
+       (runs, top floorplan)
    * - R6
      - A 170 x 108 um outline is 53.4% full with the synthesized cells alone.
        Scan, growth to routing and SRAM hold buffers take it to 59 to 61%.
@@ -193,6 +195,6 @@ section Model check.
 The scan shift simulation of R9 has flushed every chain of both levels on
 netlists stitched by the flow, before routing. For R6 the slice outline is
 sized from the growth measured through its clock tree; its routed utilization
-is still to be read. The top's trunk of R5 is built (227 ps to the slice clock
-pins), but skew across both levels waits for the flat timing of the routed
-design, and the static IR drop of R4 waits for the routed levels.
+is 53.79%. The flat timing of the routed levels gives R5 its run, with skew
+across both levels of 91.4 ps, and signoff's drop analysis with the top's
+bumps as sources gives R4 its run.

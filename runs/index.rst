@@ -431,11 +431,55 @@ most runs; each row names its state.
      - 3,524 router markers after three passes
      - not kept
      - not kept
+   * - slice route 13
+     - arn_slice
+     - commit 731f21d, ECO and Vt stages of commit e92e20a on the route of slice route 12
+     - GDS, views and signoff (SIGNOFF PASS, die-area goal)
+     - +6.51 signoff (-14.21 routed, before ECO)
+     - 0
+     - +5.27 signoff
+     - 0
+     - 0 router markers, 0 DRC, 0 LVS
+     - 7,004 (cells)
+     - 54%
+   * - top route 9
+     - leoben_arn
+     - commit 66d950b, floorplan by data flow, against slice route 13
+     - detailed route (clock target 604.0 ps, over the cap; not taken further)
+     - -113.1 after global route's repair
+     - -3,340
+     - +8.0 after global route
+     - 0
+     - 0 router markers after eight passes
+     - not kept
+     - not kept
+   * - top route 10
+     - leoben_arn
+     - commit 8e3b7d7, clock taps by column, from the placement of top route 9
+     - GDS and signoff
+     - +5.3 signoff (-25.2 routed, before ECO)
+     - 0
+     - +10.3 signoff
+     - 0
+     - 0 router markers after route and ECO; signoff DRC, LVS and routing pass
+     - 12,301 (top's own cells)
+     - not kept
+   * - top global route 11
+     - leoben_arn
+     - commit 98171b9, ready registers of the input skids at their pins
+     - global route
+     - -81.0 after global route's repair
+     - -1,504
+     - +12.5 after global route
+     - 0
+     - not routed
+     - not kept
+     - not kept
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
-``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst`` and ``top_ports.rst``, with the pictures ``arn_slice_place.png``,
-``leoben_arn_place.png`` (the top placed with the flow of commit ``b1140a0``),
-``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (the top of ``top_final.rst``) and ``arn_slice_m2_route.png`` (the
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst``, ``top_ports.rst`` and ``top_floorplan.rst``, with the pictures ``arn_slice_place.png``,
+``leoben_arn_place.png`` (the top of ``top_floorplan.rst``, placed with the flow of commit ``66d950b``),
+``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (top route 10 of ``top_floorplan.rst``, with fill) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).

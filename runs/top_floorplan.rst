@@ -197,3 +197,123 @@ the scan input path are no longer among the misses. The worst path is now
 enters on the north edge with the 500 ps budget of the SDC and reaches the
 ready registers at both side edges without a register on the way. The
 residual skid's gamma bit follows at -40.7 ps. Run C was not routed.
+
+Run B: route, ECO, Vt stage and signoff
+---------------------------------------
+
+Run B went on from its global route with the committed flow of commit
+``8e3b7d7``. Its detailed route ran from 27,214 markers after the first pass
+to 4,372, 2,605, 59, 6, 3 and 0 after the seventh. The ECO stage read::
+
+    routed: setup -25.22 ps, hold -4.27 ps, 66 electrical violations
+    nets to route again: 461
+
+and its route ended with 0 markers after 20 passes at most (1,066 after the
+first). No register was more than 60 um from its leaf, so the ECO stage added
+no far-register buffer. The Vt stage made 68 swaps and no pin swap, and its
+own figure equals the final stage's::
+
+    swapped: setup 5.26 ps, hold 10.26 ps, 0 pins over the slew limit
+
+``signoff run signoff/leoben_arn.toml -j 12 --record`` on that layout, with
+the signed-off slice of slice route 13 (42 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top of commit ``e60e515`` (``top_final.rst``)
+     - run B (commit ``8e3b7d7``)
+   * - slack
+     - setup -72.2 ps, hold -49.7 ps
+     - setup +5.3 ps, hold +10.3 ps
+   * - clocks
+     - port registers up to 162.3 ps from the mean, clock slew 124.2 ps on 9 pins
+     - port registers within the limit; clock slew 61.8 ps against 60 ps on 2 of 16,396 pins (``u_egress/credits[4]``)
+   * - electrical
+     - slew 444.9 ps on 4 pins
+     - passes
+   * - routing, lvs, parasitics
+     - 14 open ``clk_far_*`` nets
+     - pass
+   * - drc
+     - 57 V1.S.3
+     - passes (379 of 1,891 windows, as the tool draws them)
+   * - power
+     - stopped on the memory limit of the slice's register file
+     - 57.6 mW (top's own cells and its egress memories)
+   * - ir
+     - not run
+     - 1.21% (VDD, 8.45 mV) and 0.92% (VSS, 6.44 mV), against 1.6%
+   * - rtl
+     - 7,308 of 16,190 registers unmatched
+     - passes
+   * - size
+     - 53,416 logic cells against 45,000
+     - passes against 108,000
+
+The other checks passed in run B. The run's own verdict was SIGNOFF
+FAIL, because the rows of ``signoff/pending`` for the checks that now pass
+had to go (the tool's words: "nothing fails under the pending row ... remove
+the row") and because ``levels`` found no slice run in the worktree's signoff
+folder; with the slice's own report copied in, ``signoff run --only levels``
+passed. The rows are removed, and clock slew is the one open item of the top
+at signoff.
+
+Flat timing
+-----------
+
+``make -j 2 flat-timing`` on the signoff netlists and parasitics of run B and
+of slice route 13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - ``clk`` latest register
+     - 535.5 ps
+     - 375.1 ps
+     - 595 ps
+   * - ``clk`` skew, both levels
+     - 91.4 ps
+     - 72.3 ps
+     - 100 ps
+   * - ``axi_clk`` latest register, skew
+     - 529.3 ps, 10.7 ps
+     - 345.7 ps, 11.9 ps
+     - 714 ps, 100 ps
+   * - setup, ``func``
+     - -64.6 ps (``scan_in[3]`` into ``u_slice1``)
+     - +92.5 ps
+     - 0
+   * - hold ``axi_clk``
+     - -4.7 ps (``rst_n`` to ``u_regs.configured``)
+     - +2.6 ps
+     - 0
+   * - slice inputs, late
+     - up to 741.7 ps (``u_slice1/scan_in[2]``); functional up to 538.4 ps (``u_slice3/in_last``)
+     - up to 707.8 ps; functional 365.0 ps
+     - 300 ps
+   * - slice outputs, early
+     - down to -56.3 ps (``u_slice1/nm_data[33]``)
+     - down to -37.0 ps
+     - -40 ps
+   * - slice outputs, late
+     - up to 337.9 ps (``u_slice3/scan_out[1]``)
+     - up to 241.7 ps
+     - 300 ps
+
+The insertion cap and the skew across both levels hold at both corners,
+against 731.4 ps and 240.4 ps for the layouts of ``top_final.rst``. The
+slice budgets are missed mainly by the scan ports in ``func``, where they
+carry the same budget as the data ports, and by ``in_last`` of the far slice.
+These figures are the input of the one rebudget, which has not been made.
+
+On the same two layouts, ``make checks`` passes (SLVT 6.0% of the top's
+72,409 cells, 3.8% of the slice's, 4.3% of the whole design; slice
+utilization 53.79%; channels 11.98 um; row interval 128 cycles, latencies 23
+and 28 cycles; 0 of 15 control outputs unknown after reset), and
+``make scan-shift`` flushes 4 of 4 slice chains and 9 of 9 top chains.
