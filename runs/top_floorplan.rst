@@ -317,3 +317,8 @@ On the same two layouts, ``make checks`` passes (SLVT 6.0% of the top's
 utilization 53.79%; channels 11.98 um; row interval 128 cycles, latencies 23
 and 28 cycles; 0 of 15 control outputs unknown after reset), and
 ``make scan-shift`` flushes 4 of 4 slice chains and 9 of 9 top chains.
+
+The clock slew miss comes from the padding: the last delay buffer of one
+leaf (``clk_delay_241``, a BUFx4 placed at the leaf's first sink, x = 221 um)
+drives 12 registers spread from x = 151.7 to 224.5 um in the north strip, and
+``u_egress/credits[4]``, 70 um away, sees 61.8 ps at the typical corner.
