@@ -1,14 +1,23 @@
-# every port is registered in the slice and in the spine of the top, so one budget serves all four positions
+# every port is registered in the slice and in the spine of the top, so one budget serves all four positions;
+# the port budgets below are the rebudget from flat timing of the assembled design (Leoben-ARN slice
+# budget, Rebudget), made once and frozen
 # top trunk from the clock pin to the slice clock pin
 set trunk_latency 250
-# spine register to slice pin, late
-set input_max 300
-# spine register to slice pin, early
+# spine register to slice pin, late (first budget 300; flat worst 538.4 ps at the far slice's in_last, SS)
+set input_max 560
+# spine register to slice pin, early (unchanged)
 set input_min -10
-# slice pin to spine register, late
-set output_max 300
-# slice pin to spine register, early
-set output_min -40
+# slice pin to spine register, late (first budget 300; flat worst 337.9 ps, SS)
+set output_max 350
+# slice pin to spine register, early (first budget -40; flat worst -56.3 ps at nm_data, SS)
+set output_min -70
+# scan ports in this mode: scan_en is held at 0, but the scan flop's SI check has an unconditional arc,
+# so the chains stay timed at the clock period; a slice chain is fed by a top chain flop anywhere in the
+# top (first budget 300; flat worst 741.7 ps at scan_in, SS)
+set scan_input_max 760
+set scan_input_min -10
+set scan_output_max 350
+set scan_output_min -70
 
 # core clock
 create_clock -name clk -period 1000 [get_ports clk]
@@ -75,8 +84,8 @@ set_input_delay {*}$core -min $input_min $command
 set_output_delay {*}$core -max $output_max [get_ports nm_*]
 set_output_delay {*}$core -min $output_min [get_ports nm_*]
 
-# scan chains, static here but routed like the other ports
-set_input_delay {*}$core -max $input_max [get_ports scan_in*]
-set_input_delay {*}$core -min $input_min [get_ports scan_in*]
-set_output_delay {*}$core -max $output_max [get_ports scan_out*]
-set_output_delay {*}$core -min $output_min [get_ports scan_out*]
+# scan chains, with the budget of this mode
+set_input_delay {*}$core -max $scan_input_max [get_ports scan_in*]
+set_input_delay {*}$core -min $scan_input_min [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_output_max [get_ports scan_out*]
+set_output_delay {*}$core -min $scan_output_min [get_ports scan_out*]

@@ -105,10 +105,20 @@ proc missing_delay {net target} {
   return $least
 }
 
-# a chain of delay buffers ahead of some clock pins on one net
+# A chain of delay buffers ahead of some clock pins on one net, at the centre of their pins. Placed at
+# the first pin, the last buffer of a leaf's chain drove 12 registers spread over 73 um, and the far
+# one saw 61.8 ps of clock slew at the typical corner against the kit's 60 ps.
 proc add_delay {iterms count} {
   global delay_buffer delay_count
-  lassign [pin_location [lindex $iterms 0]] x y
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] px py
+    lappend xs $px
+    lappend ys $py
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   for {set index 0} {$index < $count} {incr index} {
     set output [clock_buffer clk_delay_$delay_count $delay_buffer $x $y [[lindex $iterms 0] getNet]]
     foreach iterm $iterms {

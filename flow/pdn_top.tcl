@@ -168,12 +168,6 @@ foreach {port skid} {fab_wb_ready u_wb/u_out_skid st_out_ready u_stat/u_out_skid
   place_beside_pin $port [lmap pattern $skid_control {string cat $skid $pattern}]
 }
 
-# the ready registers of the input skids drive their ports; placed by the join, the partial skid's
-# was 58.6 ps late at its pin after the global route
-foreach {port skid} {lnk_in_ready u_ingress/u_link_skid fab_part_ready u_ingress/u_part_skid fab_res_ready u_ingress/u_res_skid} {
-  place_beside_pin $port [list $skid.in_ready*]
-}
-
 # Data registers of the wide port skids beside their own pins. Left to the placer, each bit went
 # towards the slice it feeds, so that the link skid's registers spread over 492 um and the partial
 # skid's over 485 um; their clock trees then left registers 100 um from a leaf, 162 ps from the

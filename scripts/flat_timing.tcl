@@ -225,11 +225,17 @@ if {[llength $register_files]} {
 # slice budgets, from the slice's set of the same mode
 set slice_sdc [read [set channel [open $::env(FLAT_SLICE_SDC)]]]
 close $channel
-foreach name {input_max input_min output_max output_min} {
+# the data ports share one budget, and the scan ports have a budget of their own in each mode
+foreach name {input_max input_min output_max output_min scan_input_max scan_input_min scan_output_max scan_output_min} {
   if {![regexp -line "^set $name (-?\[0-9.\]+)" $slice_sdc -> value]} {
     error "no $name in $::env(FLAT_SLICE_SDC)"
   }
   set budget($name) $value
+}
+proc port_budget {pin name} {
+  set port [lindex [split [get_full_name $pin] /] end]
+  set prefix [expr {[string match scan_* $port] ? "scan_" : ""}]
+  return $::budget($prefix$name)
 }
 foreach check {setup hold} {
   if {![regexp -line "^set_clock_uncertainty -$check (\[0-9.\]+)" $slice_sdc -> uncertainty($check)]} {
@@ -237,6 +243,7 @@ foreach check {setup hold} {
   }
 }
 note "slice budgets: input $budget(input_min) to $budget(input_max) ps, output $budget(output_min) to $budget(output_max) ps"
+note "slice scan budgets: input $budget(scan_input_min) to $budget(scan_input_max) ps, output $budget(scan_output_min) to $budget(scan_output_max) ps"
 
 # timing by path group
 sta::find_requireds
@@ -463,17 +470,17 @@ foreach slice $slices {
       if {$direction eq "input"} {
         set external [expr {$side eq "late" ? [tcl::mathfunc::max {*}$times] - $reference \
                                             : [tcl::mathfunc::min {*}$times] - $reference}]
-        set allowed [expr {$side eq "late" ? $budget(input_max) : $budget(input_min)}]
+        set allowed [port_budget $pin [expr {$side eq "late" ? "input_max" : "input_min"}]]
       } else {
         set external [expr {$side eq "late" ? $reference + $period - $setup_margin - [tcl::mathfunc::min {*}$times] \
                                             : $reference + $hold_margin - [tcl::mathfunc::max {*}$times]}]
-        set allowed [expr {$side eq "late" ? $budget(output_max) : $budget(output_min)}]
+        set allowed [port_budget $pin [expr {$side eq "late" ? "output_max" : "output_min"}]]
       }
       set external [expr {$external * 1e12}]
       set margin [expr {$side eq "late" ? $allowed - $external : $external - $allowed}]
       set key "$slice,$direction $side"
       if {![llength $worst_margin($key)] || $margin < [lindex $worst_margin($key) 0]} {
-        set worst_margin($key) [list $margin $name [format %.1f $external]]
+        set worst_margin($key) [list $margin $name [format %.1f $external] $allowed]
       }
       if {$margin < 0} {
         set failed 1
@@ -505,9 +512,8 @@ foreach slice $slices {
       result FAIL "budget $slice $item" "none" "" "no port timed"
       continue
     }
-    lassign $entry margin pin external
-    set limit [dict get [list "input late" "<= $budget(input_max)" "input early" ">= $budget(input_min)" \
-      "output late" "<= $budget(output_max)" "output early" ">= $budget(output_min)"] $item]
+    lassign $entry margin pin external allowed
+    set limit "[expr {[string match *late $item] ? "<=" : ">="}] $allowed"
     result [expr {$margin >= 0 ? "PASS" : "FAIL"}] "budget $slice $item" "$external ps" $limit \
       "worst at $pin, margin [format %.1f $margin] ps"
   }
