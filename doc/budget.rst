@@ -76,8 +76,8 @@ Output, early (-40 ps)
    on top of this.
 
 The reset ``rst_n`` comes from a registered pipeline in the spine and takes
-the input budget. The scan ports ``scan_in`` and ``scan_out`` take the same
-budgets in both modes, against the 10 ns clock in ``shift``. ``scan_en`` and
+the input budget. The scan ports ``scan_in`` and ``scan_out`` take the data
+budgets in ``func``, and 2,100 ps late in ``shift`` against its 10 ns clock. ``scan_en`` and
 ``test_mode`` are held by case analysis and ``clk`` carries the clock, so these
 three have no budget.
 
@@ -156,61 +156,90 @@ three have no budget.
 Rebudget
 --------
 
-The rebudget takes, for every port group, the worst late and early external
-delay over the four instances from the flat run with extracted parasitics at
-SS and FF, and sets the group's bounds from them. It is made once, and the
-set that results is frozen for both levels.
+The rebudget takes the worst late and early external delay over the four
+instances from flat timing with extracted parasitics at SS and FF, and sets
+the bounds from them with a margin of about 15 to 20 ps for the next layout
+of the top. It is made once, and the set that results is frozen for both
+levels; a later miss is closed in the layout.
 
-No flat run with extracted parasitics exists yet, so this table is not yet
-filled.
+The flat run behind it timed the top of commit ``8e3b7d7`` (the floorplan by
+data flow, with the spine registers apart) against the slice of commit
+``731f21d``, both with their signoff parasitics (record of the top
+floorplan, Flat timing). That run kept the worst figure of each side over
+all ports and instances, and the worst functional input, but not the figure
+of each port group: its per-port tables stayed in the build folder, which is
+not kept. The data groups therefore take one bound per side, set by the
+worst data port of the side, and the scan ports take bounds of their own in
+each mode.
 
-.. list-table:: Budget after the rebudget (ps)
+.. list-table:: Budget before and after the rebudget (ps, from the mean clock arrival at the instance's flops)
    :header-rows: 1
 
    * - port group
      - first max, min
-     - flat worst late, early
+     - flat worst late (instance, corner)
+     - flat worst early (instance, corner)
      - after rebudget max, min
-   * - reset
+   * - reset, ingress, gamma write, rescale command (inputs)
      - 300, -10
-     - not yet filled
-     - not yet filled
-   * - ingress
+     - 538.4 (``u_slice3/in_last``, SS); 365.0 at FF
+     - no miss of -10 at either corner; figure not kept
+     - 560, -10
+   * - ingress ready, write-back, statistic, normalized output (outputs)
+     - 300, -40
+     - at most 337.9 (the worst output overall, below), SS
+     - -56.3 (``u_slice1/nm_data[33]``, SS); -37.0 at FF
+     - 350, -70
+   * - scan inputs, ``func``
      - 300, -10
-     - not yet filled
-     - not yet filled
-   * - ingress ready
+     - 741.7 (``u_slice1/scan_in[2]``, SS); 707.8 at FF
+     - no miss of -10; figure not kept
+     - 760, -10
+   * - scan outputs, ``func``
      - 300, -40
-     - not yet filled
-     - not yet filled
-   * - gamma write
-     - 300, -10
-     - not yet filled
-     - not yet filled
-   * - write-back
-     - 300, -40
-     - not yet filled
-     - not yet filled
-   * - statistic
-     - 300, -40
-     - not yet filled
-     - not yet filled
-   * - rescale command
-     - 300, -10
-     - not yet filled
-     - not yet filled
-   * - normalized output
-     - 300, -40
-     - not yet filled
-     - not yet filled
-   * - scan chains
-     - 300, -10 and -40
-     - not yet filled
-     - not yet filled
+     - 337.9 (``u_slice3/scan_out[1]``, SS); 241.7 at FF
+     - as the outputs
+     - 350, -70
+   * - scan inputs, ``shift``
+     - 2,100, -10
+     - 2,241 (SS)
+     - no miss; figure not kept
+     - 2,300, -10
+   * - scan outputs, ``shift``
+     - 2,100, -40
+     - no miss; figure not kept
+     - as the outputs
+     - 2,300, -70
    * - clock
      - 250
-     - not yet filled
-     - not yet filled
+     - insertion 535.5 (SS), skew across both levels 91.4
+     - 375.1 (FF), 72.3
+     - 250, unchanged
+
+Reading of the new bounds:
+
+* The inputs arrive later than the first budget because the spine's
+  registers are clocked after the slice's mean (the skew across both levels
+  is 91.4 ps) and the far slice's pins lie about 300 um of spine from them.
+  The slice keeps 410 ps from the pin to its input register, against 670 ps
+  before; every slice input is registered, so that path is its port
+  buffer, the wire and the register's setup time.
+* The outputs must hold their value up to 70 ps after the mean, against
+  40 ps, because the top's capture registers are clocked later than the
+  slice's mean. At FF the slice's clock-to-output alone does not reach that,
+  so the slice's hold repair adds delay at its outputs; the top's repair
+  then needs less on the same paths.
+* In ``func`` the scan ports carry no data: ``scan_en`` is held at 0 by case
+  analysis, which reaches the slice pins through buffers only, since
+  ``scan_en`` is not registered (Leoben-ARN specification, Test). The scan
+  flop's SI check has an unconditional arc in the kit's Liberty as well as
+  the arcs conditioned on SE, so the chains stay timed at the clock period.
+  They get a budget of their own in this mode, set by the top chain flops
+  that feed the slice chains from anywhere in the top, in place of a false
+  path.
+* In ``shift`` a slice chain can start or end at a top scan port, whose
+  tester budget is 2,000 ps of the 10 ns shift clock; the flat run read
+  2,241 ps there.
 
 Budget in flat timing
 ---------------------

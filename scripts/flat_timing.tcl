@@ -232,6 +232,26 @@ foreach name {input_max input_min output_max output_min scan_input_max scan_inpu
   }
   set budget($name) $value
 }
+# port groups of the budget table
+proc port_group {name} {
+  set port [lindex [split $name /] end]
+  foreach {group patterns} {
+    reset {rst_n} ingress {in_valid in_peer* in_part* in_res* in_slot* in_last} "ingress ready" {in_ready}
+    "gamma write" {gw_*} write-back {wb_*} statistic {sq_*} "rescale command" {sc_*} "normalized output" {nm_*}
+    "scan input" {scan_in*} "scan output" {scan_out*}
+  } {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        return $group
+      }
+    }
+  }
+  return other
+}
+proc dict_get_default {dictionary key default} {
+  expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : $default}
+}
+set group_worst [dict create]
 proc port_budget {pin name} {
   set port [lindex [split [get_full_name $pin] /] end]
   set prefix [expr {[string match scan_* $port] ? "scan_" : ""}]
@@ -479,6 +499,14 @@ foreach slice $slices {
       set external [expr {$external * 1e12}]
       set margin [expr {$side eq "late" ? $allowed - $external : $external - $allowed}]
       set key "$slice,$direction $side"
+      # worst external delay of the port's group over the instances, for the budget table
+      set group [port_group $name]
+      set gkey "$group,$side"
+      set worse [expr {$side eq "late" ? $external > [lindex [dict_get_default $::group_worst $gkey {-1e9}] 0] \
+                                       : $external < [lindex [dict_get_default $::group_worst $gkey {1e9}] 0]}]
+      if {$worse} {
+        dict set ::group_worst $gkey [list $external $name $allowed]
+      }
       if {![llength $worst_margin($key)] || $margin < [lindex $worst_margin($key) 0]} {
         set worst_margin($key) [list $margin $name [format %.1f $external] $allowed]
       }
@@ -517,6 +545,13 @@ foreach slice $slices {
     result [expr {$margin >= 0 ? "PASS" : "FAIL"}] "budget $slice $item" "$external ps" $limit \
       "worst at $pin, margin [format %.1f $margin] ps"
   }
+}
+note "\nworst external delay by port group over the instances, mode $mode, corner $corner (ps)"
+note [format "%-18s %-6s %9s %7s  %s" group side external budget pin]
+foreach key [lsort [dict keys $group_worst]] {
+  lassign [split $key ,] group side
+  lassign [dict get $group_worst $key] external pin allowed
+  note [format "%-18s %-6s %9.1f %7s  %s" $group $side $external $allowed $pin]
 }
 result [expr {[llength $untimed] ? "FAIL" : "PASS"}] "budget both sides timed" [llength $untimed] 0 \
   "ports timed on one side only [lrange $untimed 0 4]"
