@@ -150,6 +150,7 @@ testbench runs. Other targets:
 | `make signoff` | every level to GDS, `signoff run` on the slice and then the top, and the own checks (hours) |
 | `make checks`, `make checks-bad` | the own target checks on the routed levels, and each on its bad input |
 | `make scan-shift`, `make flat-timing` | the scan shift simulation and the flat timing of the assembled design |
+| `make handoff`, `make handoff-check-bad` | the hand-off views of the signed-off levels in `build/handoff` with their manifest, and the GDS read-back on its bad cases |
 
 `.ci/run` installs what CI needs and runs, in five lanes side by side with
 pinned thread counts, `make test`, `signoff run --only
