@@ -475,11 +475,44 @@ most runs; each row names its state.
      - not routed
      - not kept
      - not kept
+   * - slice route 14
+     - arn_slice
+     - commit 3214521, rebudgeted constraints
+     - global route (stopped)
+     - -757.88 after global route's repair (-202.16 before)
+     - -18,662
+     - +5.83 after global route
+     - 0, after 99 congestion iterations
+     - not routed
+     - not kept
+     - not kept
+   * - slice route 14A
+     - arn_slice
+     - constraints of commit 731f21d on the flow of commit 8673fbb, for comparison
+     - global route (stopped in detailed route)
+     - -12.83 after global route's repair (-215.75 before)
+     - -58
+     - not kept
+     - 0
+     - not routed
+     - not kept
+     - not kept
+   * - slice route 15
+     - arn_slice
+     - commit 0933612, rescale lanes by side of the gamma store; make signoff from an empty build folder
+     - GDS, views and signoff (SIGNOFF PASS, 29 checks)
+     - +5.7 signoff (-35.02 after global route's repair, -26.31 routed, before ECO)
+     - 0
+     - +5.1 signoff
+     - 0
+     - 0 router markers after route and ECO (three ECO rounds); signoff DRC and LVS pass
+     - 6,977.6 (cells)
+     - 53.68%
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
-``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst``, ``top_ports.rst`` and ``top_floorplan.rst``, with the pictures ``arn_slice_place.png``,
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst``, ``top_ports.rst``, ``top_floorplan.rst`` and ``rebudget.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` (the top of ``top_floorplan.rst``, placed with the flow of commit ``66d950b``),
 ``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (top route 10 of ``top_floorplan.rst``, with fill) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).

@@ -3,18 +3,18 @@ arn_slice,bench_cycles,5298
 arn_slice,bench_norm_latency_cycles,28
 arn_slice,bench_row_interval_cycles,128
 arn_slice,bench_stat_latency_cycles,23
-arn_slice,cell_area_um2,7004.1
+arn_slice,cell_area_um2,6977.58
 arn_slice,core_area_um2,24099.6
 arn_slice,die_area_um2,24450.3
 arn_slice,excepted_endpoints,0
 arn_slice,exceptions,4
-arn_slice,hold_slack_ns,0.005268
+arn_slice,hold_slack_ns,0.00505
 arn_slice,period_ns,1
-arn_slice,power_mw,48.4989
-arn_slice,setup_slack_ns,0.006506
+arn_slice,power_mw,48.2292
+arn_slice,setup_slack_ns,0.005729
 arn_slice,synth_cells,46505
 arn_slice,timed_endpoints,15986
-arn_slice,wire_length_um,357933
+arn_slice,wire_length_um,353384
 leoben_arn,bench_cycles,5298
 leoben_arn,bench_norm_latency_cycles,28
 leoben_arn,bench_row_interval_cycles,128

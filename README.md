@@ -17,31 +17,31 @@ east column.
 
 ## Status
 
-The design is not signed off. The slice signs off: `signoff run` gives
-SIGNOFF PASS with 28 checks on its layout of commit `731f21d`, under the
-current limits with the outline as a die-area goal (slice route 13 in
-`runs/index.rst`). RTL is frozen at commit `3fcafc5`; the later changes, each
-with its reason, are listed in `doc/plan.rst` (RTL freeze).
+The design is not signed off. The slice signs off with the one rebudgeted
+slice constraint set: `signoff run` gives SIGNOFF PASS with 29 checks on
+the slice that `make signoff` built from an empty build folder with the flow
+of commit `0933612` (setup +5.7 ps, hold +5.1 ps, IR drop 0.22%; slice
+route 15 in `runs/index.rst`, record `runs/rebudget.rst`). RTL is frozen at
+commit `3fcafc5`; the later changes, each with its reason, are listed in
+`doc/plan.rst` (RTL freeze).
 
-The top built with the flow of commit `8e3b7d7` against that slice
-(`runs/top_floorplan.rst`, top route 10) reaches GDS with 0 router markers.
-Its full signoff run passes every check except clock slew, which is
-61.8 ps against 60 ps on 2 of 16,396 clock pins: setup +5.3 ps, hold
-+10.3 ps, port registers within the limit, DRC, LVS, routing, power
-(57.6 mW) and IR drop (1.21% VDD and 0.92% VSS against the top's 1.6%) all
-pass. Flat timing of the two layouts meets the insertion cap (535.5 ps) and
-the skew across both levels (91.4 ps), and misses the slice port budgets,
-mainly on the scan ports in `func`; the one rebudget of the slice
-constraints has not been made. The project's own checks and the scan shift
-simulation pass on these layouts.
+The slice's port budgets were rebudgeted once from flat timing of the
+layouts of commits `731f21d` and `8e3b7d7` (inputs 560 ps, outputs 350 and
+-70 ps, scan ports by mode; `doc/budget.rst`, Rebudget). With the new set
+the rescale lanes spread over both sides of the gamma store and the global
+route detoured across it (-757.9 ps); each lane is now placed on its own
+side of the store.
 
-The floorplan of this top places the units by data flow: the statistic
-unit in a widened west column beside the `st_*` pins, the egress gather
-between its memories and the fabric skids in the east column, with hold
-mended by delay cells and the top's clock taps by column. The committed flow
-(commit `98171b9`) also puts the ready registers of the input skids beside
-their pins; that layout has reached global route only (setup -81.0 ps, with
-the core reset to the skid readies now the worst path).
+The top of the same build, against that slice, reaches GDS with 0 router
+markers (setup +5.26 ps and hold +9.95 ps in the flow). Its signoff run
+passes setup and hold (slack), electrical, parasitics, LVS, power, rtl,
+gatesim, bench, coverage and the clock checks, with the clock slew miss of
+the earlier top mended by placing the clock padding's buffers at the centre
+of their sinks. It fails static IR drop: 2.83% on VDD and 2.98% on VSS
+against the top's 1.6%, worst inside `u_slice0`, where the earlier top read
+1.21% and 0.92%. The cause has not been read yet. The rest of this build's
+`make signoff` (DRC of the top, flat timing, scan shift and the own checks)
+had not finished when this state was committed; see `runs/rebudget.rst`.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -53,27 +53,28 @@ Closed:
 - Scan stitched by clock gate and location (four chains a slice, nine at
   the top, one of them for the `axi_clk` flops); the shift simulation
   flushes every chain of the final netlists.
-- The slice, signed off (SIGNOFF PASS, commit `731f21d`).
-- Both levels to GDS with the committed flow of their commits, ECO and Vt
-  stages included; a clean `make signoff` from an empty build folder has
-  not been run.
+- The one rebudget of the slice constraints (`doc/budget.rst`, Rebudget).
+- The slice, signed off with the rebudgeted set (SIGNOFF PASS, flow of
+  commit `0933612`, built by `make signoff` from an empty build folder).
+- Both levels to GDS with `make signoff` from an empty build folder, ECO and
+  Vt stages included.
 - Coverage at 100% of lines and branches at both levels, in CI.
-- The top's floorplan, clock, hold and route closed to one open signoff
-  item (clock slew), with power and IR drop measured at the top.
+- The top's floorplan, clock, hold and route; the top's clock slew.
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- Top clock slew: 61.8 ps against 60 ps at the typical corner on two
-  clock pins of the egress (`u_egress/credits[4]`).
-- Flat timing: setup -64.6 ps and slice inputs up to 741.7 ps against
-  300 ps from `scan_in` in `func`, the far slice's `in_last` at 538.4 ps,
-  slice outputs early down to -56.3 ps against -40 ps, and hold -4.7 ps on
-  `axi_clk` from `rst_n`. The one rebudget of the slice constraints is to be
-  made from these figures, with a budget per mode for the scan ports.
+- Top static IR drop: 2.83% VDD and 2.98% VSS against 1.6%, worst inside
+  `u_slice0`, in the top of the clean build; cause not yet read.
+- Flat timing of the clean build against the rebudgeted slice budgets, the
+  top's DRC, the scan shift and the own checks on these layouts (the
+  earlier layouts passed the latter three).
+- The top's `scan_in[3]` drives `u_slice1/scan_in[2]` over an unbuffered
+  58 fF net at global route (818 ps of slew at the slice pin); the ECO
+  stage mends its timing, but the long net stays unrepeated.
 - Top timing paths that need an RTL change: the residual skid's gamma bit
   runs from the east column to the join and back to the skid's clock gates
   (-45.5 ps at global route, taken up by the later stages in top route 10).
-- A clean `make signoff` from an empty build folder, and the hand-off
-  views and release.
+- The hand-off views (`make handoff`, written, not yet run on a signed-off
+  top) and the release.
 - Three surviving mutants (top #105, slice #4 and #109) are shown to be
   equivalent at the ports in `runs/mutants.rst`; signoff still counts
   them as survivors, within its limits.
@@ -82,7 +83,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff (commit `731f21d`): setup +6.5 ps, hold +5.3 ps; top signoff (commit `8e3b7d7`): setup +5.3 ps, hold +10.3 ps | `runs/top_floorplan.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff (flow of commit `0933612`, clean build): setup +5.7 ps, hold +5.1 ps; top signoff of the same build: slack passes (flow: setup +5.26 ps, hold +9.95 ps) | `runs/rebudget.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
 | row interval | at most 128 cycles | 128 | `make check-latency` |
@@ -91,12 +92,12 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | slice size | about 26,000 cells | 46,505 cells after synthesis (estimate corrected to 46,500; ceiling 52,000) | `doc/plan.rst` (Design size) |
 | top size | about 15,000 cells, corrected to 54,000, ceiling 108,000 | 53,416 logic cells after synthesis; signoff size passes (commit `8e3b7d7`) | `doc/plan.rst` (Design size) |
 | SLVT share | at most 25% of cells | slice 3.8% (55,739 cells), top 6.0% (72,409), whole design 4.3% (layouts of commits `731f21d` and `8e3b7d7`) | `make check-vt-mix` |
-| slice utilization | 54% | 53.79% on the slice of commit `731f21d`; die 24,450.3 um2 against the 24,451 um2 goal | `make check-utilization`, signoff goals |
+| slice utilization | 54% | 53.68% (signoff, slice of the clean build, commit `0933612`); die 24,450.3 um2 against the 24,451 um2 goal | signoff goals |
 | channels between slices | at most 12 um | 11.98 um (top of commit `8e3b7d7`) | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 609.34 x 299.70 um (2.03:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
 | routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M2-M5, top on M2-M7; signoff routing passes at both levels (commits `731f21d`, `8e3b7d7`) | `runs/top_floorplan.rst` |
 | insertion delay, skew | 595 ps, 714 ps, skew 100 ps | flat timing, slow: `clk` latest register 535.5 ps, skew 91.4 ps; `axi_clk` 529.3 ps, skew 10.7 ps (layouts of commits `731f21d` and `8e3b7d7`) | `runs/top_floorplan.rst` |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.24% VDD, 0.34% VSS; top 1.21% VDD, 0.92% VSS with its bumps as sources (signoff runs of commits `731f21d` and `8e3b7d7`) | `runs/top_floorplan.rst` |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.22% (clean build, commit `0933612`); top 2.83% VDD, 2.98% VSS with its bumps as sources (same build, fails); the earlier top of commit `8e3b7d7` read 1.21% and 0.92% | `runs/rebudget.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
