@@ -39,9 +39,12 @@ gatesim, bench, coverage and the clock checks, with the clock slew miss of
 the earlier top mended by placing the clock padding's buffers at the centre
 of their sinks. It fails static IR drop: 2.83% on VDD and 2.98% on VSS
 against the top's 1.6%, worst inside `u_slice0`, where the earlier top read
-1.21% and 0.92%. The cause has not been read yet. The rest of this build's
-`make signoff` (DRC of the top, flat timing, scan shift and the own checks)
-had not finished when this state was committed; see `runs/rebudget.rst`.
+1.21% and 0.92%. The cause has not been read yet. Flat timing of this build passes the
+insertion cap (523.1 ps), the skew across both levels (88.8 ps) and hold at
+both corners, and misses one `axi_clk` setup path from `rst_n` (-19.4 ps)
+and four slice port groups against the new bounds (`runs/rebudget.rst`).
+The top's DRC, the scan shift and the own checks of this build had not
+finished when this state was committed.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -64,9 +67,13 @@ Closed:
 Open (each is listed in `signoff/pending` where signoff judges it):
 - Top static IR drop: 2.83% VDD and 2.98% VSS against 1.6%, worst inside
   `u_slice0`, in the top of the clean build; cause not yet read.
-- Flat timing of the clean build against the rebudgeted slice budgets, the
-  top's DRC, the scan shift and the own checks on these layouts (the
-  earlier layouts passed the latter three).
+- Flat timing of the clean build: `gw_bank` of the far slices 596.5 ps
+  against 560 ps, `u_slice3/in_last` 564.8 ps, `u_slice2/scan_out[3]` in
+  `func` 592.1 ps against 350 ps, `u_slice3/wb_data[2]` early -75.6 ps
+  against -70 ps, and setup -19.4 ps from `rst_n` into `u_regs`; to be
+  closed in the top's layout.
+- The top's DRC, the scan shift and the own checks on the clean build (the
+  earlier layouts passed all three).
 - The top's `scan_in[3]` drives `u_slice1/scan_in[2]` over an unbuffered
   58 fF net at global route (818 ps of slew at the slice pin); the ECO
   stage mends its timing, but the long net stays unrepeated.
@@ -96,7 +103,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | channels between slices | at most 12 um | 11.98 um (top of commit `8e3b7d7`) | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 609.34 x 299.70 um (2.03:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
 | routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M2-M5, top on M2-M7; signoff routing passes at both levels (commits `731f21d`, `8e3b7d7`) | `runs/top_floorplan.rst` |
-| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | flat timing, slow: `clk` latest register 535.5 ps, skew 91.4 ps; `axi_clk` 529.3 ps, skew 10.7 ps (layouts of commits `731f21d` and `8e3b7d7`) | `runs/top_floorplan.rst` |
+| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | flat timing, slow: `clk` latest register 523.1 ps, skew 88.8 ps; `axi_clk` 530.5 ps, skew 10.2 ps (clean build, flow of commit `0933612`) | `runs/rebudget.rst` |
 | static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.22% (clean build, commit `0933612`); top 2.83% VDD, 2.98% VSS with its bumps as sources (same build, fails); the earlier top of commit `8e3b7d7` read 1.21% and 0.92% | `runs/rebudget.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
