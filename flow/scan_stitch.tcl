@@ -554,6 +554,38 @@ dict for {chain data} $chains {
     error "chain $chain holds only synchronizer first stages"
   }
   set order [concat [lrange $order 0 $last-2] [lrange $order $last end] [list [lindex $order $last-1]]]
+
+  # The block's exit feeds the chain's own flop nearest to it. The slice's scan output budget holds
+  # in the functional mode too, and the tour, which sees the block only at its entry, had sent one
+  # exit to the output port 130 um away (592 ps against 350 in flat timing).
+  set exit_index [lsearch -exact $order block]
+  if {$exit_index >= 0} {
+    set exit_point [pin_centre [dict get $data exit]]
+    set nearest -1
+    for {set i 0} {$i < [llength $order]} {incr i} {
+      set step [lindex $order $i]
+      if {$step eq "block" || [$step getName] in $first_stages} continue
+      set gap [distance $exit_point [centre $step]]
+      if {$nearest < 0 || $gap < $nearest_gap} {
+        set nearest $i
+        set nearest_gap $gap
+      }
+    }
+    if {$nearest >= 0 && $nearest != $exit_index + 1} {
+      set flop [lindex $order $nearest]
+      set order [lreplace $order $nearest $nearest]
+      set order [linsert $order [expr {[lsearch -exact $order block] + 1}] $flop]
+    }
+    if {$nearest >= 0} {
+      puts [format "chain %d: block exit to %s, %.1f um" $chain [[lindex $order [lsearch -exact $order block]+1] getName] \
+        [expr {double($nearest_gap) / $dbu}]]
+    }
+    set last [llength $order]
+    while {![allowed_tail [lindex $order $last-1]]} {
+      incr last -1
+    }
+    set order [concat [lrange $order 0 $last-2] [lrange $order $last end] [list [lindex $order $last-1]]]
+  }
   dict set plan $chain $order
 }
 

@@ -31,6 +31,37 @@ if {$corner eq "slow"} {
   set head [string range $text 0 [expr {$obs_start - 1}]]
   set tail [string range $text $obs_start end]
   regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $tail $outline tail
+
+  # Supply straps as pieces of ten rows. The top's IR analysis puts a block's current at the centre of
+  # each of its supply shapes, so whole straps took the slice's 48 mW in one row across its middle,
+  # while the straps take their current from the rails in every row. The joints lie half a piece off
+  # the strap ends, which puts them between the top's M6 straps in all four orientations; a joint
+  # under an M6 strap costs that crossing its vias.
+  set piece 5400
+  set lines {}
+  set pin ""
+  foreach line [split $head "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+    if {$pin in {VDD VSS} && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set low [expr {round($y1 * 1000)}]
+      set high [expr {round($y2 * 1000)}]
+      set joints {}
+      for {set y [expr {$low + $piece / 2}]} {$y <= $high - $piece / 2} {incr y $piece} {
+        lappend joints $y
+      }
+      foreach start [concat $low $joints] end [concat $joints $high] {
+        lappend lines [format "%sRECT  %s %.3f %s %.3f ;" $indent $x1 [expr {$start / 1000.0}] $x2 [expr {$end / 1000.0}]]
+      }
+      continue
+    }
+    lappend lines $line
+  }
+  set head [join $lines "\n"]
+
   set file [open $lef w]
   puts -nonewline $file $head$tail
   close $file

@@ -57,10 +57,11 @@ module arn_top_spine
   logic [SLICES-1:0] sq_valid_q;
   logic [SLICES-1:0] nm_valid_q;
 
-  // towards the slices, one register set beside each slice
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {SLICES{rst_n}};
-    for (int s = 0; s < SLICES; s++) begin
+  // Towards the slices, one register set beside each slice. Each slice has a process of its own,
+  // because synthesis merges the equal bits of one register into a single flop that drives every slice.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    always_ff @(posedge clk) begin
+      slice_rst_n[s] <= rst_n;
       slice_in_slot[s] <= join_slot;
       slice_in_last[s] <= join_last;
       slice_in_peer[s] <= join_peer[64*s +: 64];
@@ -72,17 +73,17 @@ module arn_top_spine
       slice_sc_scale[s] <= cmd_scale;
       slice_sc_gbank[s] <= cmd_gbank;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_in_valid <= '0;
-      slice_gw_valid <= '0;
-      slice_sc_valid <= '0;
-    end else begin
-      slice_in_valid <= {SLICES{join_valid}};
-      slice_gw_valid <= {SLICES{join_gamma_valid}};
-      slice_sc_valid <= {SLICES{cmd_valid}};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_in_valid[s] <= 1'b0;
+        slice_gw_valid[s] <= 1'b0;
+        slice_sc_valid[s] <= 1'b0;
+      end else begin
+        slice_in_valid[s] <= join_valid;
+        slice_gw_valid[s] <= join_gamma_valid;
+        slice_sc_valid[s] <= cmd_valid;
+      end
     end
   end
 
