@@ -185,6 +185,14 @@ the block at these positions.
      - 0.018
      - 0.54
 
+The slice abstract gives each of its M5 supply straps as pieces of ten rows
+(5.4 um), whose joints lie between the top's M6 straps in all four
+orientations. The metal is the same as one whole strap. The pieces matter to
+a static IR analysis of the top, which takes a block's power as a current at
+the centre of each of its supply shapes: with whole straps, each slice's
+48 mW entered its grid in one row across the middle of the slice, while in
+the slice the straps draw their current from the rails in every row.
+
 The bump positions are those of the top's grid, and ``make signoff-top``
 checks the feed points of the top's signoff against the grid before it runs.
 The block's signals are routed on M2 to M7 and its grid covers the whole die

@@ -508,11 +508,22 @@ most runs; each row names its state.
      - 0 router markers after route and ECO (three ECO rounds); signoff DRC and LVS pass
      - 6,977.6 (cells)
      - 53.68%
+   * - top route 16
+     - leoben_arn
+     - commit d8647ae, spine registers by slice, scan exit flops, slice abstract with its supply straps in pieces; make signoff on the clean build's folder
+     - GDS and signoff (fails slack and clock slew)
+     - -49.29 signoff and final stage (-120.64 after global route's repair, -44.44 routed, before ECO)
+     - -73.9 (2 endpoints)
+     - +10.09 final stage; signoff hold passes
+     - 0
+     - 0 router markers after route and ECO (two ECO rounds); signoff LVS and routing pass, DRC not finished at the record
+     - not kept
+     - 64% of the core (final stage, slices included)
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
-``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst``, ``top_ports.rst``, ``top_floorplan.rst`` and ``rebudget.rst``, with the pictures ``arn_slice_place.png``,
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst``, ``top_ports.rst``, ``top_floorplan.rst``, ``rebudget.rst`` and ``top_closure.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` (the top of ``top_floorplan.rst``, placed with the flow of commit ``66d950b``),
-``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (top route 10 of ``top_floorplan.rst``, with fill) and ``arn_slice_m2_route.png`` (the
+``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (top route 16 of ``top_closure.rst``, with fill) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).

@@ -89,15 +89,17 @@ if {[catch {
 
 # libraries of the corner; a clock gate held open by case analysis (SE in shift) passes no rising
 # edge, because its falling arc's condition disables the default arc, so that condition is dropped
-# from a copy of each sequential library, as signoff does
+# from a copy of each sequential library, as signoff does; each run writes its own copies, since
+# runs side by side in one folder read each other's half-written files
 suppress_msg 1212
-file mkdir $out/liberty
+set library_copies $out/liberty_${::mode}_$::corner
+file mkdir $library_copies
 foreach path $libraries {
   if {[string match *_SEQ_* [file tail $path]]} {
     set text [read [set channel [open $path]]]
     close $channel
     if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-      set path $out/liberty/[file tail $path]
+      set path $library_copies/[file tail $path]
       set channel [open $path w]
       puts -nonewline $channel $text
       close $channel

@@ -1,0 +1,236 @@
+Top closure after the rebudget
+==============================
+
+The clean build of commit ``0933612`` (``rebudget.rst``) left the top with
+one failing signoff check, static IR drop, and flat timing with four slice
+port groups and one ``axi_clk`` path over their bounds. Each was read back
+to its cause, and the fixes went into one new build of the top (commit
+``d8647ae``) against the unchanged slice.
+
+Static IR drop at the top
+-------------------------
+
+The top's ``ir`` check read 2.83% on VDD and 2.98% on VSS against 1.6%,
+where run B of ``top_floorplan.rst`` had read 1.21% and 0.92%. Run B had
+no slice report in its signoff folder, so its power was the top's own
+57.6 mW. The clean build had one, and each slice then carried its own run's
+48.2 mW (``power.macro_mw`` defaults to a hardened block's own figure)::
+
+    Total power      : 2.50e-01 W
+    Worstcase IR drop: 1.98e-02 V
+    Percentage drop  : 2.83 %
+
+The worst point of each rail was a slice, at the centre of its outline
+(u_slice0 at 244.5, 59.1 um). The solver's current file shows where the
+slice's current went in. All 69 mA of u_slice0 entered its M5 supply straps
+in one row, at y = 59.13 um, the centre of each strap, and ran 2.7 um along
+the 0.12 um strap to the nearest M6 crossing on either side::
+
+    V5 cuts in u_slice0 by row, mA:  y 50-60: 7.4   y 60-70: 52.2   rest: 9.7
+    M5 0.12 um x 2.7 um at 0.463 ohm/sq: 10.4 ohm, 1.2 mA per strap
+
+About 18 of the 19.8 mV fell in that piece of strap and its V5 cut, inside
+the slice's own pin metal. The analysis takes a block's power as a current
+at the centre of each of its supply shapes, and the abstract gave each
+strap as one shape over the full height of the slice. In the slice the
+straps take their current from the rails in every row.
+
+The slice abstract now gives each strap as pieces of ten rows, 5.4 um, with
+the joints half a piece off the strap ends (``flow/views.tcl``). A first
+cut with joints at the strap ends put them under the top's M6 VSS straps in
+the two mirrored slices, and the grid generator dropped 682 crossings
+(``PDN-0195``); with the joints half a piece in, the top's grid has the same
+148 dropped vias as before, all at the die's north edge. The same layout
+analysed with the pieces added to the abstract, the slices at 48.2 mW and
+every other cell at its signoff power, read 1.18% on VDD (8.23 mV), against
+2.83% with whole straps in the same script.
+
+Registers towards the slices
+----------------------------
+
+Flat timing read 596.5 ps against 560 at ``u_slice1/gw_bank`` and 564.8 ps
+at ``u_slice3/in_last``. One net fed ``gw_bank`` of u_slice1 and u_slice3,
+from a buffer 112 um west of their pins. The synthesized netlist held one
+flop for each single-bit register of the spine (``slice_gw_bank``,
+``slice_in_last``, ``slice_sc_gbank``, the three valids and
+``slice_rst_n``), though the spine writes one per slice and the synthesis
+script keeps its registers with the ``keep`` attribute. A four-bit register
+whose bits all take the same input was reduced to one bit; the multi-bit
+ones, such as ``slice_sc_scale``, kept four copies. The spine now writes
+each slice's registers in a process of its own, and a synthesis of the spine
+alone keeps all 1,640 flops (1,612 plain and 28 with reset), against 1,619.
+Among the ports with registers of their own the worst late figure had been
+334.5 ps.
+
+Scan exit of the slices
+-----------------------
+
+``u_slice2/scan_out[3]`` read 592.1 ps against the scan output budget of
+350 ps in ``func``. The chain left the slice for the top's port
+``scan_out[5]`` through 130 um of wire. The top's chain order is a tour
+through its port, the slice chain and its flop groups, and the tour sees the
+slice chain only at its entry pin. The stitch script now takes the chain's
+own flop nearest the slice's exit pin and puts it right after the slice, and
+it prints the distance.
+
+The new build
+-------------
+
+``make signoff`` on the build folder of the clean build, flow of commit
+``d8647ae``. The slice stages did not run again, apart from its stitch
+stage, whose database came out byte for byte the same and so stopped the
+rebuild there, and its views. The slice's signoff run gave SIGNOFF PASS
+with 29 checks again. The top was built from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean build (``0933612``)
+     - this build (``d8647ae``)
+   * - clock target, delay buffers
+     - 529.6 ps, 831
+     - 524.2 ps, 741
+   * - setup after global route
+     - -78.0 ps (``scan_in[3]`` to ``u_slice1``)
+     - -120.6 ps (residual skid's gamma bit to ``u_wb/space``), no overflow
+   * - detailed route
+     - 0 markers
+     - 0 markers
+   * - ECO stage
+     - three rounds (``DRT-1231``)
+     - two rounds (``DRT-1231``); its repair read +0.04 ps on the route's
+       parasitics
+   * - final stage, setup and hold
+     - +5.26 ps, +9.95 ps
+     - -49.29 ps, +10.09 ps
+   * - SLVT cells
+     - 4,220 of 71,877
+     - 4,354 of 71,812 (6.1%)
+   * - static IR drop, VDD and VSS (signoff)
+     - 2.83%, 2.98%
+     - 1.36% (9.54 mV), 1.02% (7.16 mV)
+
+The stitch stage printed the distance from each slice chain's exit to the
+flop that now follows it: 11 to 30 um for three chains, 106 to 159 um for
+the other five, whose own flops the chain split had put in the statistic
+unit and the spine.
+
+The remaining setup miss is the residual skid's known path, from the gamma
+bit of its head register (east column) through the ingress join to the
+skid's own ``out_valid`` register::
+
+    u_ingress/u_res_skid.out_data[256]  QN   x 577 um
+    u_ingress/_3296_ .. _3298_ (join)        x  99 um
+    place17672 (BUFx16f)                     x 504 um
+    u_ingress/u_res_skid.out_valid      D    x 293 um, 297.7 ps slew, 98.3 ps of wire
+    slack -49.29 ps (SS)
+
+The global placer put the join's take logic in the west column, next to the
+link skid, and the skid's ``out_valid`` register in the spine, 210 um from
+the gate that drives it. The ECO stage's repair had read +0.04 ps on the
+route's parasitics, and the same path read -49.29 ps once its own detailed
+route had run; which net changed between the two has not been read.
+The output skids of the top already keep their control registers beside
+their pins (``flow/pdn_top.tcl``); doing the same for the three ingress
+skids would put ``out_valid`` beside the gate that drives it.
+
+Signoff of the top
+------------------
+
+``signoff run signoff/leoben_arn.toml`` on this build fails two checks and
+passes the others that had finished when this record was written (DRC was
+still running)::
+
+    FAIL  slack   setup/func/SS: -0.049291 ns, u_res_skid.out_data[256]/QN to u_res_skid.out_valid/D;
+                  2 of 34912 endpoints miss, by 0.07394 ns in all
+    FAIL  clocks  slew/func/TT: 60.544 ps (at most 60), u_spine.slice_in_peer[47]/CLK; 3 of 16417 pins over
+    FAIL  ir      nothing fails under the pending row leoben_arn:ir: remove the row
+    PASS  electrical, parasitics, corners, macros, gatesim, power, rtl, lvs, routing, exceptions,
+          constrained, sdc, mutants, structure, equiv, bench, grid, coverage, placement, size, design, crossings
+
+Static IR drop read 1.36% on VDD (9.54 mV) and 1.02% on VSS (7.16 mV) at
+0.250 W, so the pending row of the drop was removed.
+
+Flat timing
+-----------
+
+``make -j 4 flat-timing`` on the signoff netlists and parasitics of both
+levels. Two of the four runs stopped on a half-written copy of a sequential
+library, because every run wrote its copies into one folder of the flat
+timing output; ``scripts/flat_timing.tcl`` now gives each run its own, and
+the two runs were started again one after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean build
+     - this build
+     - bound
+   * - insertion ``clk`` (slow)
+     - 523.1 ps
+     - 533.1 ps
+     - 595 ps
+   * - skew ``clk`` (slow)
+     - 88.8 ps
+     - 97.7 ps
+     - 100 ps
+   * - setup ``clk`` (func, slow)
+     - passes
+     - -53.7 ps, 4 endpoints (the residual skid path)
+     - 0
+   * - setup ``axi_clk`` (func, slow)
+     - -19.4 ps
+     - passes
+     - 0
+   * - hold ``axi_clk`` (func, slow)
+     - passes
+     - -13.3 ps, ``rst_n`` to ``u_regs.read_tainted``
+     - 0
+   * - hold (shift, fast)
+     - passes
+     - ``clk`` -4.2 ps at 11 endpoints, ``axi_clk`` -2.1 ps
+     - 0
+   * - ``gw_bank`` of the far slices
+     - 596.5 ps
+     - within budget
+     - 560 ps
+   * - ``in_last``
+     - 564.8 ps
+     - within budget
+     - 560 ps
+   * - ``u_slice2/scan_out[3]`` (func)
+     - 592.1 ps
+     - within budget
+     - 350 ps
+   * - ``u_slice3/wb_data[2]`` early
+     - -75.6 ps
+     - within budget
+     - -70 ps
+   * - ``u_slice1/scan_in[2]`` (func)
+     - within budget
+     - 769.2 ps
+     - 760 ps
+   * - ``u_slice3/scan_out[3]`` early
+     - within budget
+     - -73.3 ps
+     - -70 ps
+
+The hold miss on ``axi_clk`` is counted against the mean arrival of the
+assembled design, whose register nearest the mean is a slice flop at
+453.5 ps: ``rst_n``'s minimum input delay of 0 then leaves the path 13.3 ps
+short of the ``axi_clk`` register's hold. ``u_slice1/scan_in[2]`` is fed by
+the top's ``scan_in[3]`` port over a long unrepeated net, a weakness listed
+before.
+
+Own checks
+----------
+
+``make scan-shift`` flushes every chain (slice 4 of 4, top 9 of 9, the top
+at 3,848 flops a chain and 136 on ``axi_clk``). ``make checks`` passes: Vt
+mix (top 6.1% SLVT of 71,812 cells, whole design 3.0%), slice utilization
+53.68%, channels 11.98 um, latencies 128, 23 and 28 cycles, and no control
+output unknown after reset.
+
+Not run: ``make handoff`` on this build, and the top's DRC to its end.

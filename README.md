@@ -21,30 +21,28 @@ The design is not signed off. The slice signs off with the one rebudgeted
 slice constraint set: `signoff run` gives SIGNOFF PASS with 29 checks on
 the slice that `make signoff` built from an empty build folder with the flow
 of commit `0933612` (setup +5.7 ps, hold +5.1 ps, IR drop 0.22%; slice
-route 15 in `runs/index.rst`, record `runs/rebudget.rst`). RTL is frozen at
-commit `3fcafc5`; the later changes, each with its reason, are listed in
+route 15 in `runs/index.rst`, record `runs/rebudget.rst`), and again on the
+same layout in the build of commit `d8647ae`. RTL is frozen at commit
+`3fcafc5`; the later changes, each with its reason, are listed in
 `doc/plan.rst` (RTL freeze).
 
 The slice's port budgets were rebudgeted once from flat timing of the
 layouts of commits `731f21d` and `8e3b7d7` (inputs 560 ps, outputs 350 and
--70 ps, scan ports by mode; `doc/budget.rst`, Rebudget). With the new set
-the rescale lanes spread over both sides of the gamma store and the global
-route detoured across it (-757.9 ps); each lane is now placed on its own
-side of the store.
+-70 ps, scan ports by mode; `doc/budget.rst`, Rebudget).
 
-The top of the same build, against that slice, reaches GDS with 0 router
-markers (setup +5.26 ps and hold +9.95 ps in the flow). Its signoff run
-passes setup and hold (slack), electrical, parasitics, LVS, power, rtl,
-gatesim, bench, coverage and the clock checks, with the clock slew miss of
-the earlier top mended by placing the clock padding's buffers at the centre
-of their sinks. It fails static IR drop: 2.83% on VDD and 2.98% on VSS
-against the top's 1.6%, worst inside `u_slice0`, where the earlier top read
-1.21% and 0.92%. The cause has not been read yet. Flat timing of this build passes the
-insertion cap (523.1 ps), the skew across both levels (88.8 ps) and hold at
-both corners, and misses one `axi_clk` setup path from `rst_n` (-19.4 ps)
-and four slice port groups against the new bounds (`runs/rebudget.rst`).
-The top's DRC, the scan shift and the own checks of this build had not
-finished when this state was committed.
+The top of commit `d8647ae` (record `runs/top_closure.rst`) reaches GDS with
+0 router markers. Its signoff run passes static IR drop (1.36% on VDD and
+1.02% on VSS against 1.6%, with each slice's 48.2 mW now counted), hold,
+electrical, parasitics, LVS, power, rtl, gatesim, bench, coverage, sdc,
+mutants, routing, macros and the rest, and fails two: setup -49.29 ps on
+the residual skid's path from its gamma bit through the ingress join to its
+own `out_valid` register, and clock slew 60.5 ps against 60 ps at 3 of
+16,417 clock pins. Its DRC had not finished when this state was committed.
+Flat timing of this build passes insertion (533.1 ps) and skew (97.7 ps);
+the far slices' `gw_bank` and `in_last` and the scan exit of `u_slice2`
+are now within budget, and two scan ports miss theirs by 9.2 and 3.3 ps.
+The scan shift flushes every chain (4 of 4 in the slice, 9 of 9 at the top)
+and the own checks pass.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -62,24 +60,25 @@ Closed:
 - Both levels to GDS with `make signoff` from an empty build folder, ECO and
   Vt stages included.
 - Coverage at 100% of lines and branches at both levels, in CI.
-- The top's floorplan, clock, hold and route; the top's clock slew.
+- The top's floorplan, clock, hold and route.
+- The top's static IR drop, with the slices' current spread over their
+  supply straps in the abstract (`runs/top_closure.rst`).
 
 Open (each is listed in `signoff/pending` where signoff judges it):
-- Top static IR drop: 2.83% VDD and 2.98% VSS against 1.6%, worst inside
-  `u_slice0`, in the top of the clean build; cause not yet read.
-- Flat timing of the clean build: `gw_bank` of the far slices 596.5 ps
-  against 560 ps, `u_slice3/in_last` 564.8 ps, `u_slice2/scan_out[3]` in
-  `func` 592.1 ps against 350 ps, `u_slice3/wb_data[2]` early -75.6 ps
-  against -70 ps, and setup -19.4 ps from `rst_n` into `u_regs`; to be
-  closed in the top's layout.
-- The top's DRC, the scan shift and the own checks on the clean build (the
-  earlier layouts passed all three).
-- The top's `scan_in[3]` drives `u_slice1/scan_in[2]` over an unbuffered
-  58 fF net at global route (818 ps of slew at the slice pin); the ECO
-  stage mends its timing, but the long net stays unrepeated.
-- Top timing paths that need an RTL change: the residual skid's gamma bit
-  runs from the east column to the join and back to the skid's clock gates
-  (-45.5 ps at global route, taken up by the later stages in top route 10).
+- Top setup -49.29 ps on the residual skid's gamma bit to its `out_valid`
+  register: the join's take logic was placed in the west column and
+  `out_valid` in the spine, 210 um from its driver. The output skids keep
+  their control registers beside their pins; an earlier run that placed
+  only the input skids' ready registers there read -81.0 ps at global
+  route (top global route 11 in `runs/index.rst`).
+- Top clock slew 60.5 ps against 60 ps at 3 clock pins.
+- Flat timing of the build of commit `d8647ae`: setup -53.7 ps on the same
+  skid path, `axi_clk` hold -13.3 ps from `rst_n` into `u_regs` against the
+  flat mean arrival, `u_slice1/scan_in[2]` in `func` 769.2 ps against
+  760 ps (the top's unrepeated `scan_in[3]` net), `u_slice3/scan_out[3]`
+  early -73.3 ps against -70 ps, and shift hold -4.2 ps at the fast
+  corner.
+- The top's DRC on the build of commit `d8647ae`.
 - The hand-off views (`make handoff`, written, not yet run on a signed-off
   top) and the release.
 - Three surviving mutants (top #105, slice #4 and #109) are shown to be
@@ -90,7 +89,7 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff (flow of commit `0933612`, clean build): setup +5.7 ps, hold +5.1 ps; top signoff of the same build: slack passes (flow: setup +5.26 ps, hold +9.95 ps) | `runs/rebudget.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff (flow of commit `0933612`, clean build): setup +5.7 ps, hold +5.1 ps; top signoff of commit `d8647ae`: setup -49.29 ps at 2 endpoints (fails), hold passes | `runs/top_closure.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | in the SDC; early signoff of the constraints passes | `signoff run --early` |
 | row interval | at most 128 cycles | 128 | `make check-latency` |
@@ -98,17 +97,17 @@ Open (each is listed in `signoff/pending` where signoff judges it):
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
 | slice size | about 26,000 cells | 46,505 cells after synthesis (estimate corrected to 46,500; ceiling 52,000) | `doc/plan.rst` (Design size) |
 | top size | about 15,000 cells, corrected to 54,000, ceiling 108,000 | 53,416 logic cells after synthesis; signoff size passes (commit `8e3b7d7`) | `doc/plan.rst` (Design size) |
-| SLVT share | at most 25% of cells | slice 3.8% (55,739 cells), top 6.0% (72,409), whole design 4.3% (layouts of commits `731f21d` and `8e3b7d7`) | `make check-vt-mix` |
+| SLVT share | at most 25% of cells | slice 2.0% (55,408 cells), top 6.1% (71,812), whole design 3.0% (slice of the clean build, top of commit `d8647ae`) | `make check-vt-mix` |
 | slice utilization | 54% | 53.68% (signoff, slice of the clean build, commit `0933612`); die 24,450.3 um2 against the 24,451 um2 goal | signoff goals |
-| channels between slices | at most 12 um | 11.98 um (top of commit `8e3b7d7`) | `make check-channels` |
+| channels between slices | at most 12 um | 11.98 um (top of commit `d8647ae`) | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 609.34 x 299.70 um (2.03:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
 | routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M2-M5, top on M2-M7; signoff routing passes at both levels (commits `731f21d`, `8e3b7d7`) | `runs/top_floorplan.rst` |
-| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | flat timing, slow: `clk` latest register 523.1 ps, skew 88.8 ps; `axi_clk` 530.5 ps, skew 10.2 ps (clean build, flow of commit `0933612`) | `runs/rebudget.rst` |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.22% (clean build, commit `0933612`); top 2.83% VDD, 2.98% VSS with its bumps as sources (same build, fails); the earlier top of commit `8e3b7d7` read 1.21% and 0.92% | `runs/rebudget.rst` |
+| insertion delay, skew | 595 ps, 714 ps, skew 100 ps | flat timing, slow: `clk` latest register 533.1 ps, skew 97.7 ps; `axi_clk` 528.7 ps (top of commit `d8647ae`) | `runs/top_closure.rst` |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.22% (clean build, commit `0933612`); top 1.36% VDD, 1.02% VSS with its bumps as sources and each slice at 48.2 mW (top of commit `d8647ae`) | `runs/top_closure.rst` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
-| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (netlists of commits `731f21d` and `8e3b7d7`) | `make scan-shift` |
+| scan shift | every chain flushes | slice 4 of 4, top 9 of 9 (final netlists of the slice of the clean build and the top of commit `d8647ae`) | `make scan-shift` |
 | mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (signoff run of commit `731f21d`); top 30 of 30 and 19 of 20 (signoff run of commit `8e3b7d7`) | `runs/mutants.rst` |
 
 Figures that rest on ideal clocks, on placement estimates of the wires or on
