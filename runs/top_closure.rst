@@ -159,7 +159,9 @@ Flat timing
 levels. Two of the four runs stopped on a half-written copy of a sequential
 library, because every run wrote its copies into one folder of the flat
 timing output; ``scripts/flat_timing.tcl`` now gives each run its own, and
-the two runs were started again one after the other.
+the two runs were started again one after the other. The shift run at the
+slow corner repeats the ``axi_clk`` hold miss and the early miss of
+``u_slice3/scan_out[3]``.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +189,10 @@ the two runs were started again one after the other.
    * - hold ``axi_clk`` (func, slow)
      - passes
      - -13.3 ps, ``rst_n`` to ``u_regs.read_tainted``
+     - 0
+   * - hold ``clk`` (func, fast)
+     - passes
+     - -1.9 ps at 3 endpoints
      - 0
    * - hold (shift, fast)
      - passes

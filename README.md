@@ -76,8 +76,8 @@ Open (each is listed in `signoff/pending` where signoff judges it):
   skid path, `axi_clk` hold -13.3 ps from `rst_n` into `u_regs` against the
   flat mean arrival, `u_slice1/scan_in[2]` in `func` 769.2 ps against
   760 ps (the top's unrepeated `scan_in[3]` net), `u_slice3/scan_out[3]`
-  early -73.3 ps against -70 ps, and shift hold -4.2 ps at the fast
-  corner.
+  early -73.3 ps against -70 ps, and hold at the fast corner (-1.9 ps in
+  `func`, -4.2 ps in `shift`).
 - The top's DRC on the build of commit `d8647ae`.
 - The hand-off views (`make handoff`, written, not yet run on a signed-off
   top) and the release.
