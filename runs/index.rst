@@ -516,7 +516,7 @@ most runs; each row names its state.
      - -73.9 (2 endpoints)
      - +10.09 final stage; signoff hold passes
      - 0
-     - 0 router markers after route and ECO (two ECO rounds); signoff LVS and routing pass, DRC not finished at the record
+     - 0 router markers after route and ECO (two ECO rounds); signoff DRC, LVS and routing pass
      - not kept
      - 64% of the core (final stage, slices included)
 

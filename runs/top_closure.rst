@@ -139,18 +139,19 @@ Signoff of the top
 ------------------
 
 ``signoff run signoff/leoben_arn.toml`` on this build fails two checks and
-passes the others that had finished when this record was written (DRC was
-still running)::
+passes the others, DRC included (3 of 3 items, after 3,092 s)::
 
     FAIL  slack   setup/func/SS: -0.049291 ns, u_res_skid.out_data[256]/QN to u_res_skid.out_valid/D;
                   2 of 34912 endpoints miss, by 0.07394 ns in all
     FAIL  clocks  slew/func/TT: 60.544 ps (at most 60), u_spine.slice_in_peer[47]/CLK; 3 of 16417 pins over
     FAIL  ir      nothing fails under the pending row leoben_arn:ir: remove the row
-    PASS  electrical, parasitics, corners, macros, gatesim, power, rtl, lvs, routing, exceptions,
+    FAIL  record  power_mw 250.28, recorded as 57.62; setup_slack_ns -0.049291, recorded as 0.005287
+    PASS  drc, electrical, parasitics, corners, macros, gatesim, power, rtl, lvs, routing, exceptions,
           constrained, sdc, mutants, structure, equiv, bench, grid, coverage, placement, size, design, crossings
 
 Static IR drop read 1.36% on VDD (9.54 mV) and 1.02% on VSS (7.16 mV) at
-0.250 W, so the pending row of the drop was removed.
+0.250 W, so the pending row of the drop was removed, and the figures of
+``runs/signoff.csv`` were recorded again from this run.
 
 Flat timing
 -----------
@@ -239,4 +240,4 @@ mix (top 6.1% SLVT of 71,812 cells, whole design 3.0%), slice utilization
 53.68%, channels 11.98 um, latencies 128, 23 and 28 cycles, and no control
 output unknown after reset.
 
-Not run: ``make handoff`` on this build, and the top's DRC to its end.
+Not run: ``make handoff`` on this build.
