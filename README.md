@@ -37,7 +37,7 @@ electrical, parasitics, LVS, power, rtl, gatesim, bench, coverage, sdc,
 mutants, routing, macros and the rest, and fails two: setup -49.29 ps on
 the residual skid's path from its gamma bit through the ingress join to its
 own `out_valid` register, and clock slew 60.5 ps against 60 ps at 3 of
-16,417 clock pins. Its DRC had not finished when this state was committed.
+16,417 clock pins. DRC passes.
 Flat timing of this build passes insertion (533.1 ps) and skew (97.7 ps);
 the far slices' `gw_bank` and `in_last` and the scan exit of `u_slice2`
 are now within budget, and two scan ports miss theirs by 9.2 and 3.3 ps.
@@ -78,7 +78,6 @@ Open (each is listed in `signoff/pending` where signoff judges it):
   760 ps (the top's unrepeated `scan_in[3]` net), `u_slice3/scan_out[3]`
   early -73.3 ps against -70 ps, and hold at the fast corner (-1.9 ps in
   `func`, -4.2 ps in `shift`).
-- The top's DRC on the build of commit `d8647ae`.
 - The hand-off views (`make handoff`, written, not yet run on a signed-off
   top) and the release.
 - Three surviving mutants (top #105, slice #4 and #109) are shown to be
