@@ -465,7 +465,8 @@ the four slices receive the same sequence of beats and commands.
      - 88.0 mW
      - sum of the two runs
 
-The power of the present layout is not yet measured.
+The top of commit ``d8647ae`` read 250.3 mW with each slice counted at its
+own run's 48.2 mW.
 
 The static drop is 2% of the supply per rail, shared as 0.4% inside the
 slice and 1.6% in the top's grid, counted from the bumps. The package and the
@@ -483,12 +484,12 @@ chip's supply up to the bumps lie outside this budget.
      - 0.24%
      - 1.21% (8.45 mV)
      - 1.45%
-     - not yet measured on this layout
+     - top 1.36% (9.54 mV), each slice at 48.2 mW, top of commit ``d8647ae``
    * - VSS
      - 0.34%
      - 0.92% (6.44 mV)
      - 1.26%
-     - not yet measured on this layout
+     - top 1.02% (7.16 mV), as for VDD
 
 The slice's drop is from the signoff run of the slice of commit ``731f21d``
 and the top's from the signoff run of the top of commit ``8e3b7d7``, with the
