@@ -584,7 +584,9 @@ Hand-off views
 ``make handoff`` collects the views of the signed-off levels in
 ``build/handoff``, with a manifest that gives each file's size, SHA-256 and
 source. The top's GDS is the assembled block, since the top's stream-out
-reads the slice's GDS into the ``arn_slice`` cell.
+reads the slice's GDS into the ``arn_slice`` cell. The top's own layout is
+streamed once more from the same database without the slice's GDS, so that
+its four ``arn_slice`` instances refer to an empty cell of that name.
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +610,9 @@ reads the slice's GDS into the ``arn_slice`` cell.
    * - assembled GDS
      - ``leoben_arn/leoben_arn.gds``
      - ``make top-gds``, which merges the GDS of ``make slice-gds``
+   * - top GDS, slices as empty cells
+     - ``leoben_arn/leoben_arn_top.gds``
+     - ``make handoff``, from the database of ``make top-gds``
    * - read-back of the assembled GDS
      - ``leoben_arn/assembly.txt``
      - ``make handoff-check``

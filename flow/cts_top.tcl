@@ -458,7 +458,10 @@ foreach {net iterm driver_x driver_y load_x load_y length} $far_sinks {
 puts "far sinks: [expr {[llength $far_sinks] / 7}], repeaters: $far_repeaters"
 detailed_placement
 
-# memories on the free leaf nearest their clock pin; a gated leaf would stop them with its enable
+# Memories on a leaf buffer of their own beside the clock pin, fed from the net that feeds the free
+# leaf nearest the pin; a gated leaf would stop them with its enable. Hung on that leaf itself, a
+# memory's pin 100 um down the column stretched the leaf net, and three registers on it read 60.5 ps
+# of clock slew at the typical corner against the kit's 60 (runs/top_closure.rst).
 set free_leaves {}
 set pending $free_taps
 while {[llength $pending]} {
@@ -485,13 +488,19 @@ foreach pin $memory_pins {
         if {$distance < $best_distance} {
           set best_distance $distance
           set best $net
+          set best_leaf [$iterm getInst]
         }
       }
     }
   }
-  $pin connect $best
-  puts "[[$pin getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  # the pins are on the memory's west edge, so the buffer stands 3 um west of its pin
+  set memory_name [[$pin getInst] getName]
+  set memory_leaf [clock_buffer clk_memory_[string map {/ _ . _} $memory_name] [[$best_leaf getMaster] getName] \
+    [expr {double($pin_x) / $dbu - 3.0}] [expr {double($pin_y) / $dbu}] [[$best_leaf findITerm A] getNet]]
+  $pin connect $memory_leaf
+  puts "$memory_name on a buffer fed from [[[$best_leaf findITerm A] getNet] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from [$best getName]"
 }
+detailed_placement
 estimate_parasitics -placement
 
 # The target is the later of the slice flops' arrival (trunk to the slice pin and the slice's own tree)
@@ -555,6 +564,85 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clo
   -fields {slew capacitance fanout} > $out/5_1_cts_tree_setup.rpt
 write_db $out/5_1_cts_tree.odb
 
+# Scan nets at the slice pins, which the top alone does not see against the slice's budget. A scan
+# input that runs over 150 um from its driver gets a repeater midway: u_slice1's scan_in[2] hung 330 um
+# from the top's scan_in[3] buffer and read 769.2 ps in flat timing against its 760 ps budget. A scan
+# exit whose next flop stands within 40 um gets a delay cell before that flop: u_slice3's scan_out[3]
+# reached a flop 10 um away and read -73.3 ps early against -70 ps (runs/top_closure.rst).
+set scan_repeaters 0
+set scan_delays 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "arn_slice"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match scan_* $name] || $name eq "scan_en"} {
+      continue
+    }
+    lassign [pin_location $iterm] pin_x pin_y
+    if {[string match scan_in* $name]} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [pin_location $driver] driver_x driver_y
+      set length [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+      if {$length <= 150.0} {
+        continue
+      }
+      set loads [list $iterm]
+      set master BUFx12f_ASAP7_75t_SL
+      set x [expr {($pin_x + $driver_x) / 2}]
+      set y [expr {($pin_y + $driver_y) / 2}]
+      set label scan_repeat_$scan_repeaters
+      incr scan_repeaters
+    } else {
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] getName] ne "arn_slice"} {
+          lassign [pin_location $other] load_x load_y
+          if {abs($pin_x - $load_x) + abs($pin_y - $load_y) < 40.0} {
+            lappend loads $other
+          }
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      lassign [pin_location [lindex $loads 0]] x y
+      set master HB4xp67_ASAP7_75t_R
+      set label scan_delay_$scan_delays
+      set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      incr scan_delays
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${label}_buf]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    # kept from the setup repair's buffer removal, which took out the first repeater on the
+    # estimated wires and left the net at 704 ps of slew after global route
+    $buffer setDoNotTouch 1
+    set output [odb::dbNet_create $block $label]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    puts [format "%s/%s: %s over %.1f um" [$inst getName] $name $master $length]
+  }
+}
+puts "scan repeaters: $scan_repeaters, scan delay cells: $scan_delays"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Electrical and setup repair. The test controls are released while repair_design buffers their nets,
 # as in placement, and repair_design runs again because setup repair strips buffers from long nets.
 # Clock gates are not cloned, because a clone's test enable joins the held scan_en net unbuffered.
@@ -577,6 +665,37 @@ unset_dont_use $delay_cells
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before_hold}]"
+
+# Input ports against the assembled design's clock. The port budgets count from the mean clock
+# arrival at the registers, which at the top alone are its own 16,281 and in the assembled design the
+# slices' 14,504 flops as well, clocked about 40 ps earlier. That mean came 19.3 ps earlier at the slow
+# corner, and hold from the input ports read up to 13.3 ps short in flat timing (runs/top_closure.rst).
+# The paths from the input ports are mended once more with 15 ps more margin; every other path is
+# excluded from this pass by a hold false path, which is removed after it. So are the 512 fabric data
+# bits: their 550 ps budget leaves no room at the slow corner for a second delay cell (120 ps there),
+# and with 35 ps of margin the residual skid's head registers missed setup by up to 30.4 ps, while
+# none of those bits missed hold in flat timing.
+set internal_outputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend internal_outputs [sta_pin $iterm]
+      }
+    }
+  }
+}
+set registers [all_registers]
+set fabric_data [get_ports {fab_part_data[*] fab_res_data[*]}]
+set_false_path -hold -from $registers
+set_false_path -hold -through $internal_outputs
+set_false_path -hold -from $fabric_data
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 30 -max_buffer_percent 30
+puts "port hold buffers: [expr {[llength [$block getInsts]] - $cells_before_hold}]"
+unset_path_exceptions -hold -from $registers
+unset_path_exceptions -hold -through $internal_outputs
+unset_path_exceptions -hold -from $fabric_data
 unset_dont_use {BUF*_ASAP7_75t_*}
 set_dont_use $delay_cells
 detailed_placement

@@ -304,6 +304,100 @@ foreach {inst port} $registers {
 }
 puts "port skid registers beside their pins: $placed_registers"
 
+# Ingress join state in the spine, midway between the link pins (west) and the fabric pins (east).
+# The join's take reads the link head's row and the residual head's gamma bit and steers the heads
+# of both edges in the same cycle. Left to the placer, the take logic went to the west column, so
+# that the residual skid's gamma bit ran about 480 um west and its take 480 um back east (setup
+# -49.3 ps, runs/top_closure.rst). Fixed at the die's centre line, each edge is about 300 um away.
+# The residual skid's ready and held registers also read the gamma pin, 300 um east, within its
+# 550 ps budget: fixed here as well, they missed setup by 72.4 ps at global route, so the placer keeps
+# them.
+set join_patterns {
+  u_ingress/u_*_skid.out_valid* u_ingress/u_link_skid.in_ready* u_ingress/u_part_skid.in_ready*
+  u_ingress/u_res_skid.g_skid.skid_valid*
+  u_ingress/cooldown* u_ingress/in_use* u_ingress/slot_bank* u_ingress/release_slot* u_ingress/started*
+  u_ingress/row_count* u_ingress/beat_count* u_ingress/gamma_hold* u_ingress/gamma_count* u_ingress/bank*
+  u_ingress/join_valid* u_ingress/join_gamma_valid*
+}
+set join_members {}
+foreach inst [$block getInsts] {
+  if {![string match {*DFF*} [[$inst getMaster] getName]] && ![string match {SDF*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pattern $join_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lappend join_members $inst
+      break
+    }
+  }
+}
+
+# rows within 8 um of y = 132 um, below the clock trunk in the spine, each register at the free site nearest the centre
+# line with its own width left free on both sides
+set join_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set join_y [expr {round(132.0 * $dbu)}]
+set join_reach [expr {12 * $dbu}]
+set join_rows {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $join_y)}]
+  if {$distance <= 8 * $dbu && [$row_box xMin] <= $join_x - $join_reach && [$row_box xMax] >= $join_x + $join_reach} {
+    lappend join_rows [list $distance $row]
+  }
+}
+set join_used {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set inst_box [$inst getBBox]
+    if {abs([$inst_box xMin] - $join_x) < $join_reach + 5 * $dbu && abs([$inst_box yMin] - $join_y) < 9 * $dbu} {
+      lappend join_used [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax]]
+    }
+  }
+}
+foreach inst $join_members {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach entry $join_rows {
+    lassign $entry distance row
+    set row_y [[$row getBBox] yMin]
+    set site [[$row getSite] getWidth]
+    set row_x [[$row getBBox] xMin]
+    for {set offset 0} {$offset <= $join_reach} {incr offset $site} {
+      foreach x [list [expr {$join_x - $offset}] [expr {$join_x + $offset}]] {
+        set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+        set cost [expr {$distance + abs($x - $join_x)}]
+        if {$best ne "" && $cost >= [lindex $best 0]} {
+          continue
+        }
+        set free 1
+        foreach taken $join_used {
+          lassign $taken taken_low taken_y taken_high
+          if {$taken_y == $row_y && $x < $taken_high + $width && $x + 2 * $width > $taken_low} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $cost $x $row]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no room in the spine for [$inst getName]"
+  }
+  lassign $best cost x row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  lappend join_used [list $x [[$row getBBox] yMin] [expr {$x + $width}]]
+}
+puts [format "ingress join registers at the centre line: %d, about %.1f um" [llength $join_members] \
+  [expr {double($join_x) / $dbu}]]
+if {[llength $join_members] < 70} {
+  error "ingress join registers: [llength $join_members] found"
+}
+
 # Units placed by data flow: the statistic unit east of the egress memories beside the st_* pins, the
 # egress gather between its memories, and the fabric skids and write-back in the east column; the spine
 # is left to the ingress join and the per-slice registers. Each unit's cells start at the centre of its

@@ -42,6 +42,19 @@ $(eval $(call handoff_copy,arn_slice/budget.rst,doc/budget.rst))
 # the top's stream-out merges the slice's GDS into the arn_slice cell, so its GDS is the assembly
 $(eval $(call handoff_copy,leoben_arn/leoben_arn.gds,$(leoben_arn_DIR)/6_final.gds,$(leoben_arn_DIR)/6_final.gds))
 
+# The top's own layout, streamed from the same database with the slices left as empty cells of the
+# abstract's name, for an integrator who places the slice layout from its own GDS.
+HANDOFF_FILES += leoben_arn/leoben_arn_top.gds
+handoff_source_leoben_arn/leoben_arn_top.gds := $(leoben_arn_DIR)/6_final.def without the slice GDS
+$(HANDOFF_DIR)/leoben_arn/leoben_arn_top.gds: $(leoben_arn_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	@rm -f $(HANDOFF_DIR)/MANIFEST.txt
+	GDS_ALLOW_EMPTY='fake.*|arn_slice' klayout -zz -rd design_name=leoben_arn -rd in_def=$(leoben_arn_DIR)/6_final.def \
+	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	  -rd tech_file=$(leoben_arn_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(HANDOFF_DIR)/leoben_arn/leoben_arn_top.log 2>&1 || (tail -20 $(HANDOFF_DIR)/leoben_arn/leoben_arn_top.log; exit 1)
+	@mv $@.new $@
+
 # Netlists, parasitics and constraints of both levels. Signoff writes its outputs after the layout's
 # final stage, so one older than that stage's database belongs to an earlier layout.
 $(foreach level,arn_slice leoben_arn,\

@@ -519,6 +519,28 @@ most runs; each row names its state.
      - 0 router markers after route and ECO (two ECO rounds); signoff DRC, LVS and routing pass
      - not kept
      - 64% of the core (final stage, slices included)
+   * - top global route 17
+     - leoben_arn
+     - flow after commit d8647ae: ingress join registers at the centre line, memory clock buffers, scan repeaters and delay cells, port hold pass with 35 ps on every input
+     - global route, stopped in its repair
+     - -30.4 after the clock stage (fabric data into the residual skid's head); -55.6 at global route before repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not kept
+     - not read
+   * - top global route 18
+     - leoben_arn
+     - as top global route 17, port hold pass with 30 ps and without the fabric data bits
+     - global route, stopped after it
+     - -72.4 after global route's repair (gamma pin to the residual skid's ready register); -13.8 after the clock stage
+     - -207.4
+     - -46.7 (gamma pin to the skid's gamma bit)
+     - 0
+     - not routed
+     - not read
+     - 64% of the core (slices included)
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,

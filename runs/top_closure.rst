@@ -241,3 +241,84 @@ mix (top 6.1% SLVT of 71,812 cells, whole design 3.0%), slice utilization
 output unknown after reset.
 
 Not run: ``make handoff`` on this build.
+
+Flow changes after commit ``d8647ae``, judged at global route
+-------------------------------------------------------------
+
+Four causes were read from the build above, and one flow change was made
+for each:
+
+- The residual skid's path: the ingress join's state registers (the three
+  heads' valid bits, the link and partial ready bits, the residual skid
+  bit, cooldown, slot table, row and beat counts, gamma count and bank) are
+  fixed in the spine at the die's centre line (``flow/pdn_top.tcl``), so
+  that each fabric edge is about 300 um from the take logic instead of
+  480 um from one side.
+- Clock slew: the three registers over 60 ps shared their leaf with the
+  clock pin of ``u_egress/u_buffer1``, whose pin is 100 um down the
+  column. Each egress memory now has a leaf buffer of its own beside its
+  pin, fed from the net that feeds the nearest free leaf
+  (``flow/cts_top.tcl``).
+- Slice scan ports: a slice scan input more than 150 um from its driver
+  gets a repeater midway, and a slice scan exit whose next flop is within
+  40 um gets a delay cell before it (``u_slice1/scan_in[2]`` at 333 um,
+  ``u_slice3/scan_out[3]`` at 8.8 um, and four more).
+- Hold at the input ports in flat timing: the port budgets count from the
+  mean clock arrival, which at the top alone is that of its 16,281
+  registers (508.5 ps, slow) and in the assembled design that of 30,785
+  flops (489.2 ps), since the slices' flops arrive at 463.7 to 471.1 ps.
+  The paths from the input ports get a second hold repair with more margin,
+  every other path excluded by a hold false path that is removed again.
+
+The cause of the 40 ps between the top's registers and the slices' flops was
+also read, and not changed. The top's tree is balanced to the slice tree's
+mean insertion at the slice's clock tree stage, 227.1 ps, with the trunk to
+the slice pins estimated at 295.8 ps. The routed slice, with its extracted
+parasitics, reads 210.4 ps (460.4 ps against its assumed 250 ps of trunk),
+and the routed trunk reaches the slice pins at about 260 ps. Balancing the
+top to the routed figures would move the slices about 40 ps later and
+change every path between the levels, so it was left for a later build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run A (port hold margin 35 ps, all inputs)
+     - run B (margin 30 ps, fabric data excluded)
+   * - register target, delay buffers
+     - 529.5 ps, 889
+     - 529.5 ps, 889
+   * - hold buffers, of them in the port pass
+     - 5,024, 533
+     - 4,703, 212
+   * - setup after the clock stage's repair
+     - -30.4 ps (``fab_res_data`` into the residual skid's head)
+     - -13.8 ps
+   * - setup after global route's repair
+     - stopped, -55.6 ps before repair
+     - -72.4 ps (``fab_res_gamma`` to ``u_res_skid.in_ready``)
+   * - hold after global route's repair
+     - not reached
+     - -46.7 ps (``fab_res_gamma`` to the skid's gamma bit)
+   * - overflow
+     - not reached
+     - 0
+
+Run A put two delay cells (about 120 ps each at the slow corner) on the
+fabric data bits, whose 550 ps budget has no room for them; none of those
+bits had missed hold in flat timing, so run B left them out of the port
+pass. Run B met setup within 13.8 ps after the clock stage, and the
+residual skid's ``out_valid`` was no longer among the failing endpoints at
+global route. Two new misses came instead. The residual skid's ready and
+held registers read the gamma pin, 300 um east, inside its 550 ps budget,
+and fixed at the centre they missed by 72.4 ps; the same pin's hold to the
+skid's gamma bit could then not be mended without breaking that setup. The
+setup repair had also removed the repeater on ``u_slice1/scan_in[2]``,
+which left that net at 704 ps of slew and -59.8 ps.
+
+The flow of this commit leaves the residual skid's ready and held registers
+to the placer and marks the scan repeaters and delay cells as not to be
+touched. A build of it (run C) was started from the power grid stage and
+had not reached global route when this record was written, so no figure of
+it is given.
+

@@ -64,6 +64,16 @@ Closed:
 - The top's static IR drop, with the slices' current spread over their
   supply straps in the abstract (`runs/top_closure.rst`).
 
+The flow of this commit carries four changes made after that build, each
+from a cause read in it: the ingress join's state registers fixed at the
+die's centre line, a clock leaf of its own for each egress memory, scan
+repeaters and delay cells at the slice pins, and a second hold repair of
+the input-port paths against the assembled design's clock. They have been
+judged through global route only (top global route 17 and 18 in
+`runs/index.rst`, record `runs/top_closure.rst`), and no layout of this
+flow has been built; every layout figure in this README is that of the
+build of commit `d8647ae`.
+
 Open (each is listed in `signoff/pending` where signoff judges it):
 - Top setup -49.29 ps on the residual skid's gamma bit to its `out_valid`
   register: the join's take logic was placed in the west column and
@@ -79,7 +89,15 @@ Open (each is listed in `signoff/pending` where signoff judges it):
   early -73.3 ps against -70 ps, and hold at the fast corner (-1.9 ps in
   `func`, -4.2 ps in `shift`).
 - The hand-off views (`make handoff`, written, not yet run on a signed-off
-  top) and the release.
+  top; the top-only GDS view was added and its stream-out command was run
+  by hand on the layout of commit `d8647ae`, not through `make`) and the
+  release.
+- The top's tree is balanced to the slice tree's insertion at the slice's
+  clock stage (227.1 ps) and to the trunk's estimated arrival at the slice
+  pins (295.8 ps); the routed slice reads 210.4 ps and the routed trunk
+  about 260 ps, so the slices' flops arrive about 40 ps before the top's
+  registers. This is the cause of the flat hold misses at the input ports
+  and is not changed yet.
 - Three surviving mutants (top #105, slice #4 and #109) are shown to be
   equivalent at the ports in `runs/mutants.rst`; signoff still counts
   them as survivors, within its limits.
