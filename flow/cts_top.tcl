@@ -625,9 +625,6 @@ foreach inst [$block getInsts] {
     set buffer [odb::dbInst_create $block [$db findMaster $master] ${label}_buf]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    # kept from the setup repair's buffer removal, which took out the first repeater on the
-    # estimated wires and left the net at 704 ps of slew after global route
-    $buffer setDoNotTouch 1
     set output [odb::dbNet_create $block $label]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -635,6 +632,9 @@ foreach inst [$block getInsts] {
       $load disconnect
       $load connect $output
     }
+    # kept from the setup repair's buffer removal, which took out the first repeater on the
+    # estimated wires and left the net at 704 ps of slew after global route
+    $buffer setDoNotTouch 1
     puts [format "%s/%s: %s over %.1f um" [$inst getName] $name $master $length]
   }
 }

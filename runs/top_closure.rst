@@ -319,6 +319,8 @@ which left that net at 704 ps of slew and -59.8 ps.
 The flow of this commit leaves the residual skid's ready and held registers
 to the placer and marks the scan repeaters and delay cells as not to be
 touched. A build of it (run C) was started from the power grid stage and
-had not reached global route when this record was written, so no figure of
-it is given.
+stopped in the clock stage with ``ODB-0369``, because the script marked each
+new scan cell as not to be touched before connecting it; the mark now comes
+after the connections. The placement of run C was not read, and no layout
+of this flow exists yet.
 
