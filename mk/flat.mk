@@ -54,17 +54,20 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 	exit $$status
 
 # the two-slice case, whose far slice gets its input late through a long wire, must fail on that
-# budget alone, and a missing SPEF must fail the inputs
+# budget alone, a missing SPEF must fail the inputs, and a scan input made late by delay cells must
+# fail the scan budget alone
 FLAT_BAD := tests/cases/flat
+FLAT_BAD_SCAN := tests/cases/flat_scan
 FLAT_BAD_DIR = $(FLAT_DIR)/bad
+# $(1) output folder, $(2) case folder, $(3) top parasitics
 flat_bad_env = $(call flat_env,$(1),func,slow) FLAT_SDC=$(FLAT_BAD)/leoben_arn.func.sdc \
-  FLAT_SLICE_NETLIST=$(FLAT_BAD)/slice.v FLAT_TOP_NETLIST=$(FLAT_BAD)/top.v \
-  FLAT_SLICE_SPEF=$(FLAT_BAD)/slice.spef FLAT_TOP_SPEF=$(2)
+  FLAT_SLICE_NETLIST=$(2)/slice.v FLAT_TOP_NETLIST=$(2)/top.v \
+  FLAT_SLICE_SPEF=$(2)/slice.spef FLAT_TOP_SPEF=$(3)
 
 flat-timing-bad: flow-libs
-	@mkdir -p $(FLAT_BAD_DIR)/budget $(FLAT_BAD_DIR)/missing
+	@mkdir -p $(FLAT_BAD_DIR)/budget $(FLAT_BAD_DIR)/missing $(FLAT_BAD_DIR)/scan
 	@status=0; \
-	if $(call flat_bad_env,$(FLAT_BAD_DIR)/budget,$(FLAT_BAD)/top.spef) sta -no_init -exit $(FLAT_SCRIPT) \
+	if $(call flat_bad_env,$(FLAT_BAD_DIR)/budget,$(FLAT_BAD),$(FLAT_BAD)/top.spef) sta -no_init -exit $(FLAT_SCRIPT) \
 	    > $(FLAT_BAD_DIR)/budget/func_slow.log 2>&1; then \
 	  echo "FAIL  late slice input: the script passed"; status=1; \
 	elif [ "$$(grep -c '^FAIL' $(FLAT_BAD_DIR)/budget/func_slow.summary)" = 1 ] && \
@@ -73,12 +76,23 @@ flat-timing-bad: flow-libs
 	else \
 	  echo "FAIL  late slice input: the script failed otherwise"; grep '^FAIL' $(FLAT_BAD_DIR)/budget/func_slow.summary; status=1; \
 	fi; \
-	if $(call flat_bad_env,$(FLAT_BAD_DIR)/missing,$(FLAT_BAD)/none.spef) sta -no_init -exit $(FLAT_SCRIPT) \
+	if $(call flat_bad_env,$(FLAT_BAD_DIR)/missing,$(FLAT_BAD),$(FLAT_BAD)/none.spef) sta -no_init -exit $(FLAT_SCRIPT) \
 	    > $(FLAT_BAD_DIR)/missing/func_slow.log 2>&1; then \
 	  echo "FAIL  missing SPEF: the script passed"; status=1; \
 	elif grep -q '^FAIL  inputs .*none.spef' $(FLAT_BAD_DIR)/missing/func_slow.summary; then \
 	  echo "PASS  missing SPEF: $$(grep '^FAIL' $(FLAT_BAD_DIR)/missing/func_slow.summary)"; \
 	else \
 	  echo "FAIL  missing SPEF: the script failed otherwise"; status=1; \
+	fi; \
+	scan_budget=$$(sed -n 's/^set scan_input_max //p' constraints/arn_slice.func.sdc); \
+	if $(call flat_bad_env,$(FLAT_BAD_DIR)/scan,$(FLAT_BAD_SCAN),$(FLAT_BAD_SCAN)/top.spef) sta -no_init -exit $(FLAT_SCRIPT) \
+	    > $(FLAT_BAD_DIR)/scan/func_slow.log 2>&1; then \
+	  echo "FAIL  late scan input: the script passed"; status=1; \
+	elif [ "$$(grep -c '^FAIL' $(FLAT_BAD_DIR)/scan/func_slow.summary)" = 1 ] && \
+	    grep -q "^FAIL  budget u_slice0 input late .* <= $$scan_budget  worst at u_slice0/scan_in," \
+	      $(FLAT_BAD_DIR)/scan/func_slow.summary; then \
+	  echo "PASS  late scan input: $$(grep '^FAIL' $(FLAT_BAD_DIR)/scan/func_slow.summary)"; \
+	else \
+	  echo "FAIL  late scan input: the script failed otherwise"; grep '^FAIL' $(FLAT_BAD_DIR)/scan/func_slow.summary; status=1; \
 	fi; \
 	exit $$status
