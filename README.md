@@ -176,8 +176,9 @@ testbench runs. Other targets:
 | `make scan-shift`, `make flat-timing` | the scan shift simulation and the flat timing of the assembled design |
 | `make handoff`, `make handoff-check-bad` | the hand-off views of the signed-off levels in `build/handoff` with their manifest, and the GDS read-back on its bad cases |
 
-`.ci/run` installs what CI needs and runs, in five lanes side by side with
-pinned thread counts, `make test`, `signoff run --only
-lock,design,bench,coverage,mutants` at each level, the slice through global
-placement with the floorplan and scan check, and `signoff run --early` at
-both levels. On this machine it takes about 11 minutes.
+`.ci/run` installs what CI needs and runs, in six lanes side by side with
+pinned thread counts, `make test`, the own checks on their bad inputs
+(`make checks-bad flat-timing-bad scan-shift-bad handoff-check-bad`),
+`signoff run --only lock,design,bench,coverage,mutants` at each level, the
+slice through global placement with the floorplan and scan check, and
+`signoff run --early` at both levels. On this machine it takes about 11 minutes.
