@@ -571,6 +571,7 @@ write_db $out/5_1_cts_tree.odb
 # reached a flop 10 um away and read -73.3 ps early against -70 ps (runs/top_closure.rst).
 set scan_repeaters 0
 set scan_delays 0
+set scan_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "arn_slice"} {
     continue
@@ -632,14 +633,19 @@ foreach inst [$block getInsts] {
       $load disconnect
       $load connect $output
     }
-    # kept from the setup repair's buffer removal, which took out the first repeater on the
-    # estimated wires and left the net at 704 ps of slew after global route
-    $buffer setDoNotTouch 1
+    lappend scan_cells $buffer
     puts [format "%s/%s: %s over %.1f um" [$inst getName] $name $master $length]
   }
 }
 puts "scan repeaters: $scan_repeaters, scan delay cells: $scan_delays"
 global_connect
+
+# Kept from the setup repair's buffer removal, which took out the first repeater on the estimated
+# wires and left the net at 704 ps of slew after global route. Set only after global_connect, which
+# skips cells that are not to be touched and would leave their supply pins open.
+foreach buffer $scan_cells {
+  $buffer setDoNotTouch 1
+}
 detailed_placement
 estimate_parasitics -placement
 
