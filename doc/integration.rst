@@ -14,10 +14,11 @@ slice's own constraints in Leoben-ARN slice budget.
 Measured figures come from two layouts. The reference layout is the top of
 commit ``8e3b7d7`` (top route 10 of the run table) built against the
 signed-off slice of commit ``731f21d`` (slice route 13). The present layout is
-the build of commit ``b71baa4`` from an empty build folder, with the slice
+the top of commit ``e202cc7`` (top route 19) built against the slice of the
+clean build of commit ``0933612``, which signs off with the slice
 constraints as rebudgeted from the reference layout's flat timing. Its
-figures are not yet measured, and the tables give them a column of their
-own.
+figures come from its signoff run and flat timing with the signoff
+parasitics, and the tables give them a column of their own.
 
 Outline and pins
 ----------------
@@ -239,27 +240,32 @@ of ``clk`` over the flops of both levels is capped at 100 ps.
    * - ``clk``, latest flop of both levels
      - 535.5
      - 375.1
-     - not yet measured on this layout
+     - 530.1 (SS), 365.9 (FF)
    * - ``clk``, skew over both levels
      - 91.4
      - 72.3
-     - not yet measured on this layout
+     - 96.1 (SS), 71.0 (FF)
    * - ``axi_clk``, latest flop
      - 529.3
      - 345.7
-     - not yet measured on this layout
+     - 528.9 (SS), 344.2 (FF)
    * - ``axi_clk``, skew
      - 10.7
      - 11.9
-     - not yet measured on this layout
+     - 10.6 (SS), 12.0 (FF)
    * - ``clk``, mean arrival at the top's registers
      - 525.5
      - 362.2
-     - not yet measured on this layout
+     - 498.9 (SS), 344.3 (FF)
 
 The first four rows are from the flat timing of the reference layout with its
 signoff parasitics. The mean arrival is from the reference top's clock stage,
 with wires estimated from placement, and the routed mean was not recorded.
+For the present layout the first four rows are from its flat timing and the
+mean arrival from its signoff run, both with the signoff parasitics. Its
+slices' flops arrive earlier than the top's registers (the earliest slice
+flop 96.1 ps before the latest top register at SS), because the top's tree
+was balanced to the slice's insertion before routing.
 Flat timing runs at SS and FF only, so no insertion delay or skew has been
 measured at the typical corner.
 
@@ -272,7 +278,10 @@ master its registers at the mean ``axi_clk`` arrival. A difference between
 the two sides comes out of the budgets below. The specification keeps the
 port registers within 30 ps of the mean. In the reference top's clock stage
 they stood between 7.7 ps before and 9.0 ps after it at SS, and the reference
-top's signoff run found them within its limit.
+top's signoff run found them within its limit. In the present layout's
+signoff run the ``clk`` port registers stand within 30.9 ps of the mean at
+SS, which is within signoff's limit of 50 ps but 0.9 ps over the plan's
+30 ps, and the ``axi_clk`` port registers within 6.9 ps.
 
 Port timing
 -----------
@@ -361,22 +370,26 @@ the far side's budget.
      - present layout
    * - top, setup slack over modes and corners (signoff run)
      - +5.3 ps
-     - not yet measured on this layout
+     - +5.4 ps, ``u_stat/reply_row[1]`` to a reply table head gate
    * - top, hold slack over modes and corners (signoff run)
      - +10.3 ps
-     - not yet measured on this layout
+     - +4.5 ps, ``rst_n`` to ``u_regs.read_tainted``
    * - top, clock slew at TT (signoff run)
      - 61.8 ps against 60 ps on 2 of 16,396 clock pins
-     - not yet measured on this layout
+     - 56.3 ps, no pin over 60 ps
    * - setup, ``func``, SS (flat timing)
      - -64.6 ps, ``scan_in[3]`` into ``u_slice1``
-     - not yet measured on this layout
+     - +5.4 ps
    * - hold, ``axi_clk``, SS (flat timing)
      - -4.7 ps, ``rst_n`` to ``u_regs.configured``
-     - not yet measured on this layout
+     - -12.5 ps, ``rst_n`` to ``u_regs.read_tainted``
 
 Flat slack is that of the assembled paths and does not depend on the slice
-budget. The slice's port budgets, which the reference layout missed, were
+budget. The present layout's signoff run fails electrical on one pin, whose
+slew is 332.0 ps against 320 ps at SS, and its flat timing misses the
+``axi_clk`` hold above and the slices' early output budget by up to 1.9 ps
+(``u_slice0/sq_slot[0]`` and ``u_slice2/nm_data[43]``), both from the early
+slice flops. The slice's port budgets, which the reference layout missed, were
 rebudgeted once from its flat timing (Leoben-ARN slice budget, Rebudget).
 
 Resets
@@ -465,8 +478,8 @@ the four slices receive the same sequence of beats and commands.
      - 88.0 mW
      - sum of the two runs
 
-The top of commit ``d8647ae`` read 250.3 mW with each slice counted at its
-own run's 48.2 mW.
+The top of commit ``d8647ae`` read 250.3 mW and the present layout 249.8 mW,
+each with every slice counted at its own run's 48.2 mW.
 
 The static drop is 2% of the supply per rail, shared as 0.4% inside the
 slice and 1.6% in the top's grid, counted from the bumps. The package and the
@@ -484,12 +497,12 @@ chip's supply up to the bumps lie outside this budget.
      - 0.24%
      - 1.21% (8.45 mV)
      - 1.45%
-     - top 1.36% (9.54 mV), each slice at 48.2 mW, top of commit ``d8647ae``
+     - top 1.09% (7.64 mV), each slice at 48.2 mW, top of commit ``e202cc7``
    * - VSS
      - 0.34%
      - 0.92% (6.44 mV)
      - 1.26%
-     - top 1.02% (7.16 mV), as for VDD
+     - top 0.97% (6.77 mV), as for VDD
 
 The slice's drop is from the signoff run of the slice of commit ``731f21d``
 and the top's from the signoff run of the top of commit ``8e3b7d7``, with the
@@ -536,10 +549,11 @@ and stitched by location after global placement.
      - the top's ``axi_clk`` flops
 
 Each slice has four chains on ``clk``, and no chain crosses clocks. The
-order of each chain is given in the scan chain lists of the hand-off. The
-chain lengths of the present layout are not yet measured. The scan shift
-simulation of the reference layout's final netlists flushes all four slice
-chains and all nine top chains.
+order of each chain is given in the scan chain lists of the hand-off. In the
+present layout each slice chain holds 906 or 907 flops, top chains 0 to 7
+hold 3,848 or 3,849 flops with their two slice chains, and chain 8 holds 136.
+The scan shift simulation of the final netlists of both layouts flushes all
+four slice chains and all nine top chains.
 
 ``scan_en`` is not registered. It is a buffered tree from the pin to every
 scan flop and to the test enable of every clock gate, and it is timed in
@@ -576,7 +590,9 @@ The following have not been run:
   netlists, parasitics and constraints
 * dynamic IR drop and current density
 * a capture mode with ``test_mode`` at 1, and test pattern generation
-* the signoff run and flat timing of the present layout
+* ``make signoff`` from an empty build folder at the present layout's
+  commit, which was started once and stopped when the machine ran out of
+  memory
 
 Hand-off views
 --------------

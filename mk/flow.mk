@@ -244,9 +244,14 @@ endef
 $(eval $(call flow_level,arn_slice,slice))
 $(eval $(call flow_level,leoben_arn,top))
 
-.PHONY: synth place
+.PHONY: synth place top-picture
 synth: slice-synth top-synth
 place: slice-place top-place
+
+# picture of the assembled top, slices and fill included, with the routing layers M2 to M5 only, since
+# the power straps above hide the rest
+top-picture: $(leoben_arn_DIR)/6_final.gds
+	$(FLOW_PYTHON) flow/gds_png.py --gds $< --out $(leoben_arn_DIR)/6_final_assembled.png --layers 20/0,30/0,40/0,50/0
 
 # abstract and timing models of the slice after its clock tree, for the top's floorplan and placement
 arn_slice_EARLY := $(foreach corner,slow typical fast,$(FLOW_BUILD)/arn_slice/early/arn_slice_$(corner).lib) \

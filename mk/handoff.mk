@@ -50,10 +50,10 @@ $(HANDOFF_DIR)/leoben_arn/leoben_arn_top.gds: $(leoben_arn_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	@rm -f $(HANDOFF_DIR)/MANIFEST.txt
 	GDS_ALLOW_EMPTY='fake.*|arn_slice' klayout -zz -rd design_name=leoben_arn -rd in_def=$(leoben_arn_DIR)/6_final.def \
-	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$(@:.gds=.new.gds) \
 	  -rd tech_file=$(leoben_arn_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(HANDOFF_DIR)/leoben_arn/leoben_arn_top.log 2>&1 || (tail -20 $(HANDOFF_DIR)/leoben_arn/leoben_arn_top.log; exit 1)
-	@mv $@.new $@
+	@mv $(@:.gds=.new.gds) $@
 
 # Netlists, parasitics and constraints of both levels. Signoff writes its outputs after the layout's
 # final stage, so one older than that stage's database belongs to an earlier layout.

@@ -541,11 +541,33 @@ most runs; each row names its state.
      - not routed
      - not read
      - 64% of the core (slices included)
+   * - top route 19
+     - leoben_arn
+     - commits be76bae and e202cc7, the flow of global route 18 with the residual skid's ready and held registers left to the placer and the scan cells marked after global_connect; built from the power grid stage
+     - GDS and signoff (fails electrical, one slew pin)
+     - +5.36 signoff (-31.49 after global route's repair, -39.09 routed, before ECO, -28.16 after the ECO stage's route, before the Vt stage)
+     - 0.0
+     - +4.49 signoff (+10.01 after global route)
+     - 0
+     - 0 router markers after route and ECO (two ECO rounds); signoff DRC, LVS and routing pass
+     - 12,280.4 (cells)
+     - 64% of the core (final stage, slices included)
+   * - clean build 20
+     - both
+     - commit e202cc7, make signoff from an empty build folder, alongside top route 19's ECO stage and signoff run
+     - stopped: the slice's ECO stage and the top's detailed route were killed for want of memory
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not reached
+     - not kept
+     - not read
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
 ``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst``, ``top_ports.rst``, ``top_floorplan.rst``, ``rebudget.rst`` and ``top_closure.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` (the top of ``top_floorplan.rst``, placed with the flow of commit ``66d950b``),
-``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (top route 16 of ``top_closure.rst``, with fill) and ``arn_slice_m2_route.png`` (the
+``arn_slice_final.png`` (the signed-off slice of ``slice_pins.rst``), ``leoben_arn_final.png`` (top route 19 of ``top_closure.rst``, with fill), ``leoben_arn_assembled.png`` (the same layout streamed with the slices merged, M2 to M5 only, made by ``make top-picture``) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).

@@ -324,3 +324,176 @@ new scan cell as not to be touched before connecting it; the mark now comes
 after the connections. The placement of run C was not read, and no layout
 of this flow exists yet.
 
+
+Build of the flow of commit ``be76bae``
+---------------------------------------
+
+The flow of commit ``be76bae`` was built from its power grid stage (top
+route 19 in the run table). The power grid and placement came out as in run
+C. The clock stage balanced the registers to 523.7 ps with 776 delay
+buffers, and the port pass added 191 hold buffers to the 4,412 of the main
+hold repair. Two slice scan inputs got a repeater and three scan exits a
+delay cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top route 16 (commit ``d8647ae``)
+     - run B
+     - top route 19
+   * - setup after the clock stage's repair
+     - not kept
+     - -13.8 ps
+     - -32.1 ps (``rst_n`` to ``u_egress/lnk_out_valid``)
+   * - setup after global route's repair
+     - -120.64 ps
+     - -72.4 ps
+     - -31.5 ps (``scan_in[6]`` to a scan input in ``u_wb``), TNS -2,266.2 ps
+   * - hold after global route's repair (fast)
+     - not kept
+     - -46.7 ps
+     - +10.0 ps
+   * - overflow, utilization
+     - 0, 64%
+     - 0, 64%
+     - 0, 64%
+
+With the residual skid's ready and held registers left to the placer, the
+gamma pin's paths no longer fail, and the worst paths at global route are a
+top scan input in ``func`` (-31.5 ps), the residual skid's data into
+``scan_out[2]`` (-29.8 ps) and ``u_stat/reply_row`` into the reply table's
+word gates (-27.4 ps and many more near it, which make up most of the TNS).
+
+The global route stage printed ``ODB-0383`` for the five scan cells:
+``global_connect`` skips cells that are not to be touched, and the clock
+stage had marked them before its own ``global_connect``, so their supply
+pins were left open. A read of the database confirmed ``VDD`` and ``VSS``
+unconnected on all five. The mark now comes after ``global_connect`` (commit
+``e202cc7``), and the build went on from the clock stage, whose figures came
+out the same.
+
+Detailed route ended with 0 markers after its passes (27,737, 4,520 and
+2,869 in the first three, 0 at the end). Routed and extracted, before the
+ECO stage, setup read -39.1 ps on 236 endpoints, nearly all of them word
+gates of the reply table fed from ``u_stat/reply_row``. The ECO stage's
+repair read +0.18 ps after 14 Vt changes and one pin swap, and its hold
+repair added 23 buffers (+10.3 ps). Its router stopped once on a pin without
+an access point (``DRT-1231`` on a scan input in the reply table), and the
+second round, with that net's wires destroyed, ended with 0 markers.
+Extracted again after the ECO stage's route, setup read -28.2 ps and 46
+pins were over the slew limit. The Vt stage made 45 of those drivers faster
+and swapped 16 cells for setup, which left +5.2 ps and one pin over the
+slew limit. The final stage read setup 0 ps failing, hold +7.1 ps and the
+same pin, ``u_ingress/place23091/A``, at 332.0 ps against 320 ps: a
+``BUFx3`` at the end of a 138 um net whose driver is already SLVT.
+
+Signoff run and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/leoben_arn.toml`` on this layout (the slice as
+before) passes setup (+5.4 ps at SS, ``u_stat/reply_row[1]`` to a reply
+table head gate), hold (+4.5 ps at SS, ``rst_n`` to
+``u_regs.read_tainted``), clock slew (56.3 ps at TT, 74.1 ps at SS), LVS,
+routing, static IR drop (1.09% VDD, 0.97% VSS), power (249.8 mW) and every
+check of function. It fails electrical on the one slew pin above, in both
+modes. Slack and clocks also failed, only because their rows in
+``signoff/pending`` no longer had a miss under them, and record failed
+because ``runs/signoff.csv`` still held the figures of commit ``d8647ae``;
+both rows are removed and the figures written again from this run.
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 552 s
+    FAIL  slack        36 of 37 items passed, 557 s
+    FAIL  clocks       16 of 17 items passed, 1776 s
+    FAIL  record       16 of 18 items passed, 0 s
+    SIGNOFF FAIL leoben_arn (not signed off): 26 passed; failed: slack, clocks, electrical, record
+
+Flat timing of the assembled design with the signoff netlists and
+parasitics (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top route 16
+     - top route 19
+   * - setup ``clk``, func, SS
+     - -53.7 ps
+     - +5.4 ps
+   * - hold ``clk``, func, FF
+     - -1.9 ps
+     - +4.5 ps
+   * - hold ``axi_clk``, func, SS
+     - -13.3 ps
+     - -12.5 ps (``rst_n`` to ``u_regs.read_tainted``)
+   * - hold ``clk``, shift, FF
+     - -4.2 ps
+     - +3.2 ps (``axi_clk`` -0.1 ps on the same path)
+   * - insertion and skew, ``clk``, SS
+     - 533.1 ps, 97.7 ps
+     - 530.1 ps, 96.1 ps
+   * - slice inputs, late and early
+     - ``u_slice1/scan_in[2]`` 769.2 ps against 760 ps
+     - all within budget
+   * - slice outputs, early
+     - ``u_slice3/scan_out[3]`` -73.3 ps against -70 ps
+     - ``u_slice0/sq_slot[0]`` and ``u_slice2/nm_data[43]`` -71.9 ps,
+       ``u_slice3/nm_data[59]`` -70.0 ps, against -70 ps
+
+The remaining flat misses both come from the 40 ps between the slices'
+flops and the top's registers described above. The port budgets of the
+assembled design count from the register nearest the mean clock arrival,
+which is a slice flop at 447.9 ps (SS), while the ``axi_clk`` register of
+``u_regs`` is clocked at 560.1 ps, so the ``rst_n`` path into it misses
+hold by 12.5 ps although the top alone gives it +4.5 ps. The slices'
+outputs leave early by the same offset and miss their early budget by up to
+1.9 ps, while the top's hold on them passes with +28.3 ps.
+
+Budget lines of the flat run in mode ``func`` at SS (``make flat-timing``); at FF every
+budget line passes in both modes, and ``shift`` at SS misses the same three:
+
+::
+
+    PASS  budget u_slice0 input late         311.5 ps       <= 560  worst at u_slice0/in_peer[48], margin 248.5 ps
+    PASS  budget u_slice0 input early         53.5 ps       >= -10  worst at u_slice0/sc_slot[3], margin 63.5 ps
+    PASS  budget u_slice0 output late        223.5 ps       <= 350  worst at u_slice0/wb_valid, margin 126.5 ps
+    FAIL  budget u_slice0 output early       -71.9 ps       >= -70  worst at u_slice0/sq_slot[0], margin -1.9 ps
+    PASS  budget u_slice1 input late         301.3 ps       <= 560  worst at u_slice1/gw_data[41], margin 258.7 ps
+    PASS  budget u_slice1 input early         62.4 ps       >= -10  worst at u_slice1/gw_bank, margin 72.4 ps
+    PASS  budget u_slice1 output late        239.3 ps       <= 350  worst at u_slice1/in_ready, margin 110.7 ps
+    PASS  budget u_slice1 output early       -60.7 ps       >= -70  worst at u_slice1/wb_data[13], margin 9.3 ps
+    PASS  budget u_slice2 input late         632.4 ps       <= 760  worst at u_slice2/scan_in[2], margin 127.6 ps
+    PASS  budget u_slice2 input early         50.3 ps       >= -10  worst at u_slice2/scan_in[2], margin 60.3 ps
+    PASS  budget u_slice2 output late        253.3 ps       <= 350  worst at u_slice2/wb_valid, margin 96.7 ps
+    FAIL  budget u_slice2 output early       -71.9 ps       >= -70  worst at u_slice2/nm_data[43], margin -1.9 ps
+    PASS  budget u_slice3 input late         314.9 ps       <= 560  worst at u_slice3/gw_data[11], margin 245.1 ps
+    PASS  budget u_slice3 input early         61.6 ps       >= -10  worst at u_slice3/sc_slot[2], margin 71.6 ps
+    PASS  budget u_slice3 output late        195.5 ps       <= 350  worst at u_slice3/in_ready, margin 154.5 ps
+    FAIL  budget u_slice3 output early       -70.0 ps       >= -70  worst at u_slice3/nm_data[59], margin -0.0 ps
+
+``make scan-shift`` flushes 4 of 4 slice chains (907 flops at most) and 9 of
+9 top chains (3,849 flops at most, 136 on ``axi_clk``). ``make checks``
+passes: SLVT 5.8% (top, 72,207 cells), 2.0% (slice) and 2.9% (whole),
+slice utilization 53.68%, channels 11.98 um, row interval 128 cycles,
+latencies 23 and 28 cycles, and 0 of 15 control outputs unknown after
+reset.
+
+A ``make signoff`` from an empty build folder at commit ``e202cc7`` was
+started alongside this build and stopped after about two hours: the
+kernel killed the slice's ECO stage and the top's detailed route for
+want of memory (each above 16 GB, with this build's ECO stage and signoff
+run on the same 47 GB machine). Its log was read and its folder discarded,
+so no clean-checkout run exists for this commit.
+
+``make -j 2 handoff`` on this layout first stopped in the top-only GDS view:
+KLayout's writer takes the format from the file name and refused the
+temporary name ``leoben_arn_top.gds.new``. The temporary file now ends in
+``.gds``. The first run had taken 11 minutes, most of them in the four flat
+timing runs, and the second built the remaining view and the manifest of
+all 31 files in 26 s. The read-back of the
+assembled GDS passes (4 slices and 24 memories, no other empty cell), and
+the top-only GDS, with the slices as empty ``arn_slice`` cells, is 148.7 MB.
+
+What was not run on this layout: ``signoff run --release`` at either level.
