@@ -503,6 +503,11 @@ foreach pin $memory_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# The balance is judged with the clock wires on M6. Against the extracted wires of a routed top, the M5
+# model read the trunk 15 to 21 ps late at the slice pins and the top's registers 24 ps late on
+# average, and M6 read them within 6 and 2 ps.
+set_wire_rc -clock -layer M6
+
 # The target is the later of the slice flops' arrival (trunk to the slice pin and the slice's own tree)
 # and the top's own registers, taken at the 99th percentile so that no single branch sets it. Padding
 # only adds delay, so a target below the top's late branches leaves them late; the arms of the H are

@@ -209,7 +209,7 @@ foreach {pin net} $far_buffers {
   dict set marked [$net getName] $net
   incr far_index
 }
-repair_design
+repair_design -slew_margin $::env(FLOW_SLEW_MARGIN)
 # no cell grows, so that the unchanged cells can stay locked around the new ones: a cell sized up in
 # place overlaps its neighbours, and moving the grown cells to legal sites left the router's first
 # pass with 9,575 violations against 2,717

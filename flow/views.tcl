@@ -14,6 +14,15 @@ if {[info exists ::env(FLOW_SPEF)]} {
 }
 write_timing_model -library_name ${::env(FLOW_DESIGN)}_$corner -cell_name $::env(FLOW_DESIGN) \
   $views/${::env(FLOW_DESIGN)}_$corner.lib
+
+# mean insertion of the slice tree behind an ideal clock pin, which the top's tree is balanced to;
+# with the SDC's driver on the clock port it read 33 ps more after the clock stage and 24 ps more
+# routed than the tree has behind the top's trunk
+if {$corner eq "slow"} {
+  set file [open $views/${::env(FLOW_DESIGN)}_latency.txt w]
+  puts $file [format %.1f [expr {[mean_clock_arrival clk] - $::trunk_latency}]]
+  close $file
+}
 if {$corner eq "slow"} {
   set lef $views/$::env(FLOW_DESIGN).lef
   write_abstract_lef -bloat_occupied_layers $lef

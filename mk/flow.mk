@@ -20,6 +20,7 @@ arn_slice_BLACKBOX :=
 arn_slice_KEEP_COST := 2000
 arn_slice_SEPARATE_REGISTERS :=
 arn_slice_TOP_LAYER := M5
+arn_slice_SLEW_MARGIN := 0
 # tracks held in reserve by the global route, for its first route and for the route after repair;
 # the lower layers carry most pin access, so they keep more; with 0.45 on M2 the first route ended
 # with 54 overflows, and the route after repair at the first route's figures with 30 in the passage
@@ -33,14 +34,16 @@ arn_slice_MACRO_LIBS_TYPICAL := $(arn_slice_MACRO_LIBS_SLOW)
 arn_slice_PLACE_LIBS_SLOW := $(arn_slice_MACRO_LIBS_SLOW)
 arn_slice_PLACE_LIBS_FAST := $(arn_slice_MACRO_LIBS_FAST)
 arn_slice_VIEWS := $(FLOW_BUILD)/arn_slice/views/arn_slice.lef $(FLOW_BUILD)/arn_slice/views/arn_slice_slow.lib \
-  $(FLOW_BUILD)/arn_slice/views/arn_slice_typical.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_fast.lib
+  $(FLOW_BUILD)/arn_slice/views/arn_slice_typical.lib $(FLOW_BUILD)/arn_slice/views/arn_slice_fast.lib \
+  $(FLOW_BUILD)/arn_slice/views/arn_slice_latency.txt
 
 leoben_arn_FLOORPLAN := flow/floorplan_top.tcl
 leoben_arn_PDN := flow/pdn_top.tcl
 leoben_arn_CTS := flow/cts_top.tcl
 # the top's flops are targeted at the slice flops' arrival: trunk plus the slice tree's mean insertion
-leoben_arn_CTS_ENV = FLOW_SLICE_LATENCY_PS=$(file <$(FLOW_BUILD)/arn_slice/5_1_cts_latency.txt)
-leoben_arn_CTS_WORDS = $(file <$(FLOW_BUILD)/arn_slice/5_1_cts_latency.txt)
+# as the early views give it
+leoben_arn_CTS_ENV = FLOW_SLICE_LATENCY_PS=$(file <$(FLOW_BUILD)/arn_slice/early/arn_slice_latency.txt)
+leoben_arn_CTS_WORDS = $(file <$(FLOW_BUILD)/arn_slice/early/arn_slice_latency.txt)
 # the top starts its global placement from the units placed by data flow
 leoben_arn_GLOBAL := flow/global_place_top.tcl
 # at 0.60 the units' clusters stood at 64% of their sites in 5 um bins after global placement, and
@@ -53,6 +56,9 @@ leoben_arn_KEEP_COST := 2000
 # the spine's register sets towards the slices
 leoben_arn_SEPARATE_REGISTERS := arn_top_spine
 leoben_arn_TOP_LAYER := M7
+# the ECO stage's repair reads new wires from the placement's estimate; one spine net so repaired
+# was routed to 332 ps of slew, 4% over the 320 ps limit
+leoben_arn_SLEW_MARGIN := 10
 # the spine has only M2, M4 and M6 east-west; at the slice's figures the first route left 450
 # horizontal overflows there after three rounds, at these 4
 leoben_arn_GRT_FIRST := M2 0.25 M3 0.15 M4-M7 0.03
@@ -198,14 +204,14 @@ $$($(1)_DIR)/5_3_route.odb: $$($(1)_DIR)/5_3_route.hash
 # and the next round starts afresh with that cell's nets unrouted as well
 $$($(1)_DIR)/5_4_eco.hash: $$($(1)_DIR)/5_3_route.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
 	$(FLOW_STAMP) $$@ flow/eco.tcl flow/extract.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
-	  $$($(1)_MACRO_LIBS_FAST) -- $$($(1)_ROUTE_THREADS)
+	  $$($(1)_MACRO_LIBS_FAST) -- $$($(1)_ROUTE_THREADS) $$($(1)_SLEW_MARGIN)
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
 	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_extract.log flow/extract.tcl
 	rm -f $$($(1)_DIR)/5_4_eco_access.txt
 	for round in 1 2 3 4 5; do \
 	  $$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SDC=$$($(1)_SDC) \
-	    FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef FLOW_THREADS=$$($(1)_ROUTE_THREADS) \
+	    FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef FLOW_THREADS=$$($(1)_ROUTE_THREADS) FLOW_SLEW_MARGIN=$$($(1)_SLEW_MARGIN) \
 	    $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_eco.log flow/eco.tcl && exit 0; \
 	  cp $$($(1)_DIR)/logs/5_4_eco.log $$($(1)_DIR)/logs/5_4_eco_round$$$$round.log; \
 	  grep -q 'DRT-1231' $$($(1)_DIR)/logs/5_4_eco.log || exit 1; \
@@ -255,7 +261,7 @@ top-picture: $(leoben_arn_DIR)/6_final.gds
 
 # abstract and timing models of the slice after its clock tree, for the top's floorplan and placement
 arn_slice_EARLY := $(foreach corner,slow typical fast,$(FLOW_BUILD)/arn_slice/early/arn_slice_$(corner).lib) \
-  $(FLOW_BUILD)/arn_slice/early/arn_slice.lef
+  $(FLOW_BUILD)/arn_slice/early/arn_slice.lef $(FLOW_BUILD)/arn_slice/early/arn_slice_latency.txt
 $(arn_slice_DIR)/early.hash: $(arn_slice_DIR)/5_1_cts.odb FORCE
 	$(FLOW_STAMP) $@ flow/views.tcl $(FLOW_COMMON) $< $(arn_slice_SDC) $(arn_slice_MACRO_LIBS_SLOW)
 $(arn_slice_EARLY) &: $(arn_slice_DIR)/early.hash
