@@ -14,8 +14,8 @@ slice's own constraints in Leoben-ARN slice budget.
 Measured figures come from two layouts. The reference layout is the top of
 commit ``8e3b7d7`` (top route 10 of the run table) built against the
 signed-off slice of commit ``731f21d`` (slice route 13). The present layout is
-the top of commit ``e202cc7`` (top route 19) built against the slice of the
-clean build of commit ``0933612``, which signs off with the slice
+the top of commit ``169f618`` (top route 21) built against the slice of the
+clean build of commit ``0933612``. Both sign off, the slice with the
 constraints as rebudgeted from the reference layout's flat timing. Its
 figures come from its signoff run and flat timing with the signoff
 parasitics, and the tables give them a column of their own.
@@ -240,32 +240,33 @@ of ``clk`` over the flops of both levels is capped at 100 ps.
    * - ``clk``, latest flop of both levels
      - 535.5
      - 375.1
-     - 530.1 (SS), 365.9 (FF)
+     - 529.4 (SS), 365.6 (FF)
    * - ``clk``, skew over both levels
      - 91.4
      - 72.3
-     - 96.1 (SS), 71.0 (FF)
+     - 74.5 (SS), 57.1 (FF)
    * - ``axi_clk``, latest flop
      - 529.3
      - 345.7
-     - 528.9 (SS), 344.2 (FF)
+     - 507.4 (SS), 330.6 (FF)
    * - ``axi_clk``, skew
      - 10.7
      - 11.9
-     - 10.6 (SS), 12.0 (FF)
+     - 10.8 (SS), 12.1 (FF)
    * - ``clk``, mean arrival at the top's registers
      - 525.5
      - 362.2
-     - 498.9 (SS), 344.3 (FF)
+     - 498.1 (SS), 343.8 (FF)
 
 The first four rows are from the flat timing of the reference layout with its
 signoff parasitics. The mean arrival is from the reference top's clock stage,
 with wires estimated from placement, and the routed mean was not recorded.
 For the present layout the first four rows are from its flat timing and the
-mean arrival from its signoff run, both with the signoff parasitics. Its
-slices' flops arrive earlier than the top's registers (the earliest slice
-flop 96.1 ps before the latest top register at SS), because the top's tree
-was balanced to the slice's insertion before routing.
+mean arrival from its signoff run, both with the signoff parasitics. The
+top's tree is balanced to the slice's insertion behind an ideal clock pin,
+193.5 ps at SS as the slice's clock stage estimates it (186.0 ps routed).
+In the present layout the slices' flops arrive on average 6.7 to 15.0 ps
+before the top's registers at SS.
 Flat timing runs at SS and FF only, so no insertion delay or skew has been
 measured at the typical corner.
 
@@ -279,9 +280,8 @@ the two sides comes out of the budgets below. The specification keeps the
 port registers within 30 ps of the mean. In the reference top's clock stage
 they stood between 7.7 ps before and 9.0 ps after it at SS, and the reference
 top's signoff run found them within its limit. In the present layout's
-signoff run the ``clk`` port registers stand within 30.9 ps of the mean at
-SS, which is within signoff's limit of 50 ps but 0.9 ps over the plan's
-30 ps, and the ``axi_clk`` port registers within 6.9 ps.
+signoff run the ``clk`` port registers stand within 26.3 ps of the mean at
+SS and the ``axi_clk`` port registers within 7.0 ps.
 
 Port timing
 -----------
@@ -370,26 +370,28 @@ the far side's budget.
      - present layout
    * - top, setup slack over modes and corners (signoff run)
      - +5.3 ps
-     - +5.4 ps, ``u_stat/reply_row[1]`` to a reply table head gate
+     - +5.2 ps, ``u_stat/reply_row[1]`` to a reply table word gate
    * - top, hold slack over modes and corners (signoff run)
      - +10.3 ps
-     - +4.5 ps, ``rst_n`` to ``u_regs.read_tainted``
+     - +10.1 ps, ``u_ingress/join_part[235]`` to its spine register (FF)
    * - top, clock slew at TT (signoff run)
      - 61.8 ps against 60 ps on 2 of 16,396 clock pins
-     - 56.3 ps, no pin over 60 ps
+     - 57.0 ps, no pin over 60 ps
    * - setup, ``func``, SS (flat timing)
      - -64.6 ps, ``scan_in[3]`` into ``u_slice1``
-     - +5.4 ps
+     - +5.2 ps
+   * - hold, ``clk``, FF (flat timing)
+     - not recorded
+     - +6.0 ps
    * - hold, ``axi_clk``, SS (flat timing)
      - -4.7 ps, ``rst_n`` to ``u_regs.configured``
-     - -12.5 ps, ``rst_n`` to ``u_regs.read_tainted``
+     - +17.6 ps
 
 Flat slack is that of the assembled paths and does not depend on the slice
-budget. The present layout's signoff run fails electrical on one pin, whose
-slew is 332.0 ps against 320 ps at SS, and its flat timing misses the
-``axi_clk`` hold above and the slices' early output budget by up to 1.9 ps
-(``u_slice0/sq_slot[0]`` and ``u_slice2/nm_data[43]``), both from the early
-slice flops. The slice's port budgets, which the reference layout missed, were
+budget. In the present layout's flat timing every port of every slice
+instance meets its budget at SS and FF in both modes; the closest is the
+early output budget, with 29.2 ps of margin at ``u_slice0/wb_data[37]``
+(SS). The slice's port budgets, which the reference layout missed, were
 rebudgeted once from its flat timing (Leoben-ARN slice budget, Rebudget).
 
 Resets
@@ -497,7 +499,7 @@ chip's supply up to the bumps lie outside this budget.
      - 0.24%
      - 1.21% (8.45 mV)
      - 1.45%
-     - top 1.09% (7.64 mV), each slice at 48.2 mW, top of commit ``e202cc7``
+     - top 1.09% (7.64 mV), each slice at 48.2 mW, top of commit ``169f618``
    * - VSS
      - 0.34%
      - 0.92% (6.44 mV)
@@ -591,8 +593,8 @@ The following have not been run:
 * dynamic IR drop and current density
 * a capture mode with ``test_mode`` at 1, and test pattern generation
 * ``make signoff`` from an empty build folder at the present layout's
-  commit, which was started once and stopped when the machine ran out of
-  memory
+  commit; the present top was built from its clock stage in the build folder
+  of the clean build of commit ``0933612``
 
 Hand-off views
 --------------

@@ -563,6 +563,17 @@ most runs; each row names its state.
      - not reached
      - not kept
      - not read
+   * - top route 21
+     - leoben_arn
+     - commit ``169f618``, the top's tree balanced to the slice's insertion behind an ideal clock pin with the clock wires judged on M6, and a 10% slew margin in the top's ECO repair; built from the clock stage (the slice's ECO stage rerun, byte for byte as before)
+     - GDS and signoff (SIGNOFF PASS, 29 checks)
+     - +5.22 signoff (-56.49 after global route's repair, -10.79 routed, before ECO, -11.33 after the ECO stage's route, before the Vt stage)
+     - 0.0
+     - +10.13 signoff (+8.21 after global route)
+     - 0
+     - 0 router markers after route and ECO (one ECO round); signoff DRC, LVS and routing pass
+     - 12,268.8 (cells)
+     - 64% of the core (final stage, slices included)
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,

@@ -19,15 +19,15 @@ leoben_arn,bench_cycles,5298
 leoben_arn,bench_norm_latency_cycles,28
 leoben_arn,bench_row_interval_cycles,128
 leoben_arn,bench_stat_latency_cycles,23
-leoben_arn,cell_area_um2,12280
+leoben_arn,cell_area_um2,12268.8
 leoben_arn,core_area_um2,181637
 leoben_arn,die_area_um2,182618
 leoben_arn,excepted_endpoints,0
 leoben_arn,exceptions,4
-leoben_arn,hold_slack_ns,0.004489
+leoben_arn,hold_slack_ns,0.010125
 leoben_arn,period_ns,1
-leoben_arn,power_mw,249.82
-leoben_arn,setup_slack_ns,0.005363
+leoben_arn,power_mw,249.787
+leoben_arn,setup_slack_ns,0.005219
 leoben_arn,synth_cells,56808
 leoben_arn,timed_endpoints,71106
-leoben_arn,wire_length_um,1.1067e+06
+leoben_arn,wire_length_um,1.10544e+06

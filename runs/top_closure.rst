@@ -497,3 +497,264 @@ assembled GDS passes (4 slices and 24 memories, no other empty cell), and
 the top-only GDS, with the slices as empty ``arn_slice`` cells, is 148.7 MB.
 
 What was not run on this layout: ``signoff run --release`` at either level.
+
+
+Clock balance behind the slice's clock pin
+------------------------------------------
+
+The 40 ps between the slices' flops and the top's registers was measured on
+the routed top of top route 19 before anything was changed. An OpenROAD
+session read its final database with the slow libraries and the routed
+slice's views, and gave the clock arrival at the four slice clock pins and
+the mean and 99th percentile over the top's own ``clk`` registers, first
+with the wires estimated from placement for three clock wire models and then
+with the extracted parasitics of the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock wires
+     - slice clock pins (ps)
+     - top registers, mean (ps)
+     - top registers, 99th percentile (ps)
+   * - estimated on M5 (the flow's model)
+     - 293.4 to 294.9
+     - 522.8
+     - 535.2
+   * - estimated on M6
+     - 282.4 to 283.5
+     - 500.6
+     - 513.8
+   * - estimated on M7
+     - 275.2 to 276.2
+     - 485.7
+     - 501.3
+   * - extracted
+     - 273.6 to 280.3
+     - 498.9
+     - 514.6
+
+The same was read in the slice, as the mean arrival at its flops less the
+250 ps of trunk that its SDC assumes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice database
+     - with the SDC's driver on ``clk``
+     - ideal clock pin
+   * - clock stage, clock wires on M5
+     - 226.2 ps
+     - 193.5 ps
+   * - routed, extracted
+     - 210.4 ps
+     - 186.1 ps
+
+In the assembled design the slices' flops arrived 188.7 to 188.8 ps after their
+clock pins, as with an ideal pin, because the top's trunk drives each pin
+with a fast edge. The top's tree had been balanced to 227.1 ps, the clock
+stage's figure with the ``BUFx4`` driver of the slice's SDC, and to a trunk
+estimated 15 to 21 ps late. Both errors put the slices early.
+
+Two changes were made (commit ``169f618``). The slice's early views now
+write the mean insertion behind an ideal clock pin (193.5 ps), and the top's
+clock stage takes that figure in place of the clock stage's own. The top's
+clock stage judges the balance with the clock wires on M6, which read the
+routed trunk within 6 ps and the routed registers within 2 ps on average.
+The ECO stage's ``repair_design`` at the top also gets a 10% slew margin,
+since the one slew pin of top route 19 had been repaired to just under the
+limit on estimated wires and routed to 332 ps. The slice's ECO stage shares
+the script and was rerun with no margin; its GDS, netlist and views came out
+byte for byte as before, so its signoff run stands.
+
+Top route 21 was built from the clock stage. The first balancing round read
+the slices' flops at 415.5 ps and the top's registers at 492.5 ps (99th
+percentile), so the arms of the H were delayed by four steps; the target
+came out at 499.8 ps (523.7 ps before) with 725 delay buffers (776 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top route 19
+     - top route 21
+   * - register target, delay buffers
+     - 523.7 ps, 776
+     - 499.8 ps, 725
+   * - setup after global route's repair
+     - -31.5 ps
+     - -56.5 ps (``u_ingress/u_link_skid.out_data[259]`` to the residual
+       skid's head gate)
+   * - hold after global route's repair (fast)
+     - +10.0 ps
+     - +8.2 ps
+   * - routed setup, before the ECO stage
+     - -39.1 ps
+     - -10.8 ps
+   * - setup after the ECO stage's route
+     - -28.2 ps, 46 pins over the slew limit
+     - -11.3 ps, 0 pins over the slew limit
+   * - final stage, setup (SS) and hold (FF)
+     - +5.2 ps, +7.1 ps, one slew pin
+     - +5.2 ps, +10.1 ps, no slew pin
+   * - ECO stage router rounds
+     - 2 (``DRT-1231`` in the first)
+     - 1
+
+The global route stage's figure was the worst of the three builds, but the
+routed figure was the best. The ECO stage's repair took 154 pins under the
+margin with 75 resized cells and 31 buffers, met setup with 8 more Vt
+changes and 3 pin swaps, and added 19 hold buffers; its router ended with 0
+markers in one round. The Vt stage swapped 62 cells.
+
+Flat timing of the assembled design, before the signoff run, with the
+flow's own netlist and extracted parasitics of the top (one extraction for
+both corners) and the slice's signoff netlist and parasitics, passed in all
+four runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top route 19 (signoff parasitics)
+     - top route 21 (flow parasitics)
+   * - setup ``clk``, func, SS
+     - +5.4 ps
+     - +5.2 ps
+   * - hold ``clk``, func, FF
+     - +4.5 ps
+     - +6.0 ps
+   * - hold ``axi_clk``, SS
+     - -12.5 ps
+     - +17.6 ps
+   * - insertion and skew, ``clk``, SS
+     - 530.1 ps, 96.1 ps
+     - 529.4 ps, 74.5 ps
+   * - slice outputs, early, worst
+     - -71.9 ps against -70 ps
+     - -40.8 ps (``u_slice0/wb_data[37]``)
+   * - slice inputs, late, worst
+     - 632.4 ps against 760 ps (``u_slice2/scan_in[2]``)
+     - 619.2 ps (the same pin)
+
+Signoff run of top route 21
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/leoben_arn.toml --record`` on this layout, with the
+slice's signoff run of the clean build of commit ``0933612``, gives SIGNOFF
+PASS with 29 checks in 42 minutes, DRC the longest at 2,533 s. The run wrote
+its figures to ``runs/signoff.csv``; record is then not judged.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 592 s
+    PASS  slack        36 of 36 items passed, 599 s
+    PASS  ir           2 of 2 items passed, 1052 s
+    PASS  lvs          7 of 7 items passed, 1113 s
+    PASS  routing      6 of 6 items passed, 1706 s
+    PASS  clocks       16 of 16 items passed, 1714 s
+    PASS  drc          3 of 3 items passed, 2533 s
+    SIGNOFF PASS leoben_arn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top route 19
+     - top route 21
+   * - setup, SS
+     - +5.4 ps
+     - +5.2 ps (``u_stat/reply_row[1]`` to a reply table word gate)
+   * - hold
+     - +4.5 ps (SS, ``rst_n`` to ``u_regs.read_tainted``)
+     - +10.1 ps (FF, ``u_ingress/join_part[235]`` to its spine register);
+       the same ``rst_n`` path reads +23.8 ps at SS
+   * - slew
+     - 332.0 ps against 320 ps at one pin (fails)
+     - no pin over the limit; the worst, ``_3010_/Y`` at SS, at 319.7 ps
+   * - static IR drop, VSS
+     - 0.97%
+     - 0.97%
+   * - clock slew, TT
+     - 56.3 ps
+     - 57.0 ps
+   * - ``clk`` port registers from their mean, SS
+     - 30.9 ps
+     - 26.3 ps
+   * - static IR drop, VDD
+     - 1.09%
+     - 1.09%
+   * - power, TT
+     - 249.8 mW
+     - 249.8 mW
+
+Flat timing with the signoff netlists and parasitics (``make handoff``,
+which runs ``make flat-timing``) passes in all four runs and gives the same
+figures as the flow's parasitics above. The slices' flops now arrive 6.7 to
+15.0 ps before the top's registers on average at SS, against about 34 ps in
+top route 19:
+
+::
+
+    clock arrival at the flops, mode func, corner slow
+    clock      level         flops   min (ps)  mean (ps)   max (ps)  skew (ps)
+    clk        all           30785      454.9      493.0      529.4       74.5
+    clk        top           16281      467.9      498.1      529.4       61.5
+    clk        u_slice0       3626      463.2      491.4      514.1       50.9
+    clk        u_slice1       3626      454.9      483.1      505.8       50.9
+    clk        u_slice2       3626      462.7      490.9      513.6       50.9
+    clk        u_slice3       3626      455.1      483.3      506.0       50.9
+    axi_clk    all             136      496.6      503.6      507.4       10.8
+    axi_clk    top             136      496.6      503.6      507.4       10.8
+
+Budget lines of every slice instance, mode ``func``, SS, then FF. The
+``shift`` runs give the same lines at each corner, except the scan inputs,
+which are judged against the shift budget (``u_slice2/scan_in[2]`` at
+2,119.2 ps against 2,300 ps at SS).
+
+::
+
+    PASS  budget u_slice0 input late         295.0 ps       <= 560  worst at u_slice0/in_peer[32], margin 265.0 ps
+    PASS  budget u_slice0 input early         37.4 ps       >= -10  worst at u_slice0/sc_slot[3], margin 47.4 ps
+    PASS  budget u_slice0 output late        260.4 ps       <= 350  worst at u_slice0/wb_valid, margin 89.6 ps
+    PASS  budget u_slice0 output early       -40.8 ps       >= -70  worst at u_slice0/wb_data[37], margin 29.2 ps
+    PASS  budget u_slice1 input late         273.8 ps       <= 560  worst at u_slice1/gw_data[47], margin 286.2 ps
+    PASS  budget u_slice1 input early         37.8 ps       >= -10  worst at u_slice1/sc_scale[25], margin 47.8 ps
+    PASS  budget u_slice1 output late        285.6 ps       <= 350  worst at u_slice1/in_ready, margin 64.4 ps
+    PASS  budget u_slice1 output early       -39.1 ps       >= -70  worst at u_slice1/nm_data[43], margin 30.9 ps
+    PASS  budget u_slice2 input late         619.2 ps       <= 760  worst at u_slice2/scan_in[2], margin 140.8 ps
+    PASS  budget u_slice2 input early         37.0 ps       >= -10  worst at u_slice2/scan_in[2], margin 47.0 ps
+    PASS  budget u_slice2 output late        293.8 ps       <= 350  worst at u_slice2/wb_valid, margin 56.2 ps
+    PASS  budget u_slice2 output early       -37.3 ps       >= -70  worst at u_slice2/wb_data[29], margin 32.7 ps
+    PASS  budget u_slice3 input late         287.3 ps       <= 560  worst at u_slice3/gw_data[11], margin 272.7 ps
+    PASS  budget u_slice3 input early         40.8 ps       >= -10  worst at u_slice3/sc_slot[2], margin 50.8 ps
+    PASS  budget u_slice3 output late        223.9 ps       <= 350  worst at u_slice3/in_ready, margin 126.1 ps
+    PASS  budget u_slice3 output early       -36.9 ps       >= -70  worst at u_slice3/sq_sum[3], margin 33.1 ps
+
+    PASS  budget u_slice0 input late         153.8 ps       <= 560  worst at u_slice0/in_peer[32], margin 406.2 ps
+    PASS  budget u_slice0 input early          8.5 ps       >= -10  worst at u_slice0/sc_slot[3], margin 18.5 ps
+    PASS  budget u_slice0 output late        157.1 ps       <= 350  worst at u_slice0/wb_valid, margin 192.9 ps
+    PASS  budget u_slice0 output early       -33.3 ps       >= -70  worst at u_slice0/wb_data[37], margin 36.7 ps
+    PASS  budget u_slice1 input late         141.8 ps       <= 560  worst at u_slice1/gw_data[47], margin 418.2 ps
+    PASS  budget u_slice1 input early         11.8 ps       >= -10  worst at u_slice1/sc_scale[25], margin 21.8 ps
+    PASS  budget u_slice1 output late        180.7 ps       <= 350  worst at u_slice1/in_ready, margin 169.3 ps
+    PASS  budget u_slice1 output early       -26.2 ps       >= -70  worst at u_slice1/nm_data[43], margin 43.8 ps
+    PASS  budget u_slice2 input late         576.4 ps       <= 760  worst at u_slice2/scan_in[2], margin 183.6 ps
+    PASS  budget u_slice2 input early         17.1 ps       >= -10  worst at u_slice2/sc_scale[31], margin 27.1 ps
+    PASS  budget u_slice2 output late        172.2 ps       <= 350  worst at u_slice2/wb_valid, margin 177.8 ps
+    PASS  budget u_slice2 output early       -29.3 ps       >= -70  worst at u_slice2/wb_data[29], margin 40.7 ps
+    PASS  budget u_slice3 input late         139.4 ps       <= 560  worst at u_slice3/gw_data[11], margin 420.6 ps
+    PASS  budget u_slice3 input early         14.3 ps       >= -10  worst at u_slice3/sc_slot[2], margin 24.3 ps
+    PASS  budget u_slice3 output late        127.7 ps       <= 350  worst at u_slice3/in_ready, margin 222.3 ps
+    PASS  budget u_slice3 output early       -27.4 ps       >= -70  worst at u_slice3/sq_sum[3], margin 42.6 ps
+
+``make scan-shift`` flushes 4 of 4 slice chains and 9 of 9 top chains.
+``make checks`` passes: SLVT 5.9% (top, 72,117 cells), 2.0% (slice) and
+3.0% (whole), slice utilization 53.68%, channels 11.98 um, row interval 128
+cycles, latencies 23 and 28 cycles, and 0 of 15 control outputs unknown
+after reset. ``make handoff`` rebuilt the views of this layout with its
+manifest, and the assembly read-back passes.
+
+What was not run on this layout: ``make signoff`` from an empty build
+folder. The top's worst slew pin, ``_3010_/Y``, stands 0.3 ps
+under the limit; why the ECO stage's 10% margin left it there was not read.
