@@ -621,7 +621,10 @@ northern slices, where its buffers are placed, to that centre and then in an H
 to the four slice clock pins, whose branches are equal because each pin is at
 the middle of its edge. The top's own flops are targeted at the arrival of the
 slice flops (trunk plus slice tree), and port registers at both levels stay
-within 30 ps of their clock's mean arrival. Two port registers that face each
+within 30 ps of their clock's mean arrival. The slice tree counts as the
+slice's early views give it behind an ideal clock pin, because the trunk
+drives each slice pin with a fast edge, and the top's clock wires are
+estimated on M6, which the routed top matched best. Two port registers that face each
 other are thus at most 60 ps apart, and skew across both levels stays under
 the specification's 100 ps. SRAM clock pins hang on the register tree, not on
 a separate macro tree.

@@ -566,7 +566,7 @@ most runs; each row names its state.
    * - top route 21
      - leoben_arn
      - commit ``169f618``, the top's tree balanced to the slice's insertion behind an ideal clock pin with the clock wires judged on M6, and a 10% slew margin in the top's ECO repair; built from the clock stage (the slice's ECO stage rerun, byte for byte as before)
-     - GDS and signoff (SIGNOFF PASS, 29 checks)
+     - GDS and signoff (SIGNOFF PASS, 29 checks; with ``--release``, 30 checks, and the slice's 29)
      - +5.22 signoff (-56.49 after global route's repair, -10.79 routed, before ECO, -11.33 after the ECO stage's route, before the Vt stage)
      - 0.0
      - +10.13 signoff (+8.21 after global route)

@@ -755,6 +755,20 @@ cycles, latencies 23 and 28 cycles, and 0 of 15 control outputs unknown
 after reset. ``make handoff`` rebuilt the views of this layout with its
 manifest, and the assembly read-back passes.
 
+``signoff run --release`` ran at both levels on these layouts, each with an
+``--out`` folder of its own, alongside each other and the local CI run:
+SIGNOFF PASS on the slice with 29 checks (``record`` passes, DRC 1,261 s)
+and on the top with 30 (``record`` passes, DRC 3,617 s). They are not the
+release run, since neither layout comes from a ``make signoff`` of the
+present commit in an empty build folder.
+
+::
+
+    SIGNOFF PASS arn_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leoben_arn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 What was not run on this layout: ``make signoff`` from an empty build
 folder. The top's worst slew pin, ``_3010_/Y``, stands 0.3 ps
-under the limit; why the ECO stage's 10% margin left it there was not read.
+under the limit. It is an ``INVx1`` (RVT) after a spine register, driving
+``slice_in_part[169]`` to a slice pin; why the ECO stage's 10% margin left it
+there was not read.

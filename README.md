@@ -76,8 +76,9 @@ clock stage in the build folder of that clean build. Its signoff run
 and `signoff/pending` is empty. Flat timing of the assembled design passes
 at SS and FF in both modes with every slice port within its budget, the
 scan shift flushes every chain, the own checks pass, and `make handoff`
-builds every view of this layout. `signoff run --release` has not been
-completed, and no release is made.
+builds every view of this layout. `signoff run --release` on these two
+layouts gives SIGNOFF PASS at both levels (29 checks at the slice, 30 at the
+top), but it is not the release run, and no release is made.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -104,8 +105,8 @@ Open:
   build of commit `0933612` the slice took about three hours to its GDS, and
   the top's ECO stage, which reads the routed slice, waits for it.
 - The top's worst slew pin stands 0.3 ps under the limit (319.7 ps against
-  320 ps); the ECO stage's 10% slew margin did not reach it, and why was not
-  read.
+  320 ps at `_3010_/Y`, an `INVx1` after a spine register); the ECO stage's
+  10% slew margin did not reach it, and why was not read.
 - Three surviving mutants (top #105, slice #4 and #109) are shown to be
   equivalent at the ports in `runs/mutants.rst`; signoff still counts
   them as survivors, within its limits.
