@@ -14,8 +14,9 @@ slice's own constraints in Leoben-ARN slice budget.
 Measured figures come from two layouts. The reference layout is the top of
 commit ``8e3b7d7`` (top route 10 of the run table) built against the
 signed-off slice of commit ``731f21d`` (slice route 13). The present layout is
-the top of commit ``169f618`` (top route 21) built against the slice of the
-clean build of commit ``0933612``. Both sign off, the slice with the
+release 1.0, built by ``make signoff`` from an empty build folder at commit
+``0c3a0f7`` (clean build 22), whose databases repeat those of top route 21
+and slice route 15 exactly. Both sign off, the slice with the
 constraints as rebudgeted from the reference layout's flat timing. Its
 figures come from its signoff run and flat timing with the signoff
 parasitics, and the tables give them a column of their own.
@@ -499,7 +500,7 @@ chip's supply up to the bumps lie outside this budget.
      - 0.24%
      - 1.21% (8.45 mV)
      - 1.45%
-     - top 1.09% (7.64 mV), each slice at 48.2 mW, top of commit ``169f618``
+     - top 1.09% (7.64 mV), each slice at 48.2 mW, release 1.0
    * - VSS
      - 0.34%
      - 0.92% (6.44 mV)
@@ -592,9 +593,6 @@ The following have not been run:
   netlists, parasitics and constraints
 * dynamic IR drop and current density
 * a capture mode with ``test_mode`` at 1, and test pattern generation
-* ``make signoff`` from an empty build folder at the present layout's
-  commit; the present top was built from its clock stage in the build folder
-  of the clean build of commit ``0933612``
 
 Hand-off views
 --------------

@@ -10,21 +10,22 @@ as four identical hardened slices (`arn_slice`) and a top (`leoben_arn`).
 
 ![assembled top level](runs/leoben_arn_assembled.png)
 
-The assembled top level of commit `169f618` (top route 21 in
-`runs/index.rst`), streamed with the four slice layouts merged and drawn on
-M2 to M5 only: the four slices in two rows around the spine, each with its
-row-buffer and gamma memories, the egress memories in the west column and
-the fabric skids along the east edge.
+The assembled top level of release 1.0, streamed with the four slice
+layouts merged and drawn on M2 to M5 only: the four slices in two rows
+around the spine, each with its row-buffer and gamma memories, the egress
+memories in the west column and the fabric skids along the east edge. The
+picture was made from top route 21 (`runs/index.rst`), whose routed
+database the release build repeats exactly.
 
 ## Targets and results
 
-Figures are from the top of commit `169f618` (top route 21, built from its
-clock stage in the build folder of the clean build of commit `0933612`)
-and the slice of that clean build, unless a row says otherwise.
+Figures are from release 1.0: `make signoff` from an empty build folder
+at commit `0c3a0f7` (clean build 22, record `runs/release.rst`), unless a
+row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff: setup +5.7 ps, hold +5.1 ps; top signoff: setup +5.2 ps, hold +10.1 ps | `runs/top_closure.rst` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | slice signoff: setup +5.7 ps, hold +5.1 ps; top signoff: setup +5.2 ps, hold +10.1 ps | `runs/release.rst` |
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | met in the top's signoff run at every corner and mode | `signoff run` |
 | flat timing | every slice port within its budget, both corners and modes | passes in all four runs: setup +5.2 ps (SS), hold +6.0 ps (`clk`, FF) and +14.0 ps (`axi_clk`, FF); every port of every slice instance within budget, the closest 29.2 ps inside it | `make flat-timing` |
@@ -34,7 +35,7 @@ and the slice of that clean build, unless a row says otherwise.
 | slice size | about 26,000 cells | 46,505 cells after synthesis (estimate corrected to 46,500; ceiling 52,000) | `doc/plan.rst` (Design size) |
 | top size | about 15,000 cells, corrected to 54,000, ceiling 108,000 | 53,090 logic cells after synthesis, 72,117 placed; signoff size passes | `doc/plan.rst` (Design size) |
 | SLVT share | at most 25% of cells | slice 2.0% (55,408 cells), top 5.9% (72,117), whole design 3.0% | `make check-vt-mix` |
-| slice utilization | 54% | 53.68% (signoff, slice of the clean build); die 24,450.3 um2 against the 24,451 um2 goal | signoff goals |
+| slice utilization | 54% | 53.68% (slice signoff); die 24,450.3 um2 against the 24,451 um2 goal | signoff goals |
 | channels between slices | at most 12 um | 11.98 um | `make check-channels` |
 | outlines | top about 2:1, slice at most 2:1 | top 609.34 x 299.70 um (2.03:1), slice 208.66 x 117.18 um (1.78:1) | floorplan scripts |
 | routing layers | slice M1-M5, top M1-M7, M8-M9 power | slice routed on M2-M5, top on M2-M7; signoff routing passes at both levels | signoff |
@@ -42,43 +43,34 @@ and the slice of that clean build, unless a row says otherwise.
 | port registers | within 30 ps of the mean clock arrival (signoff limit 50 ps) | `clk` 26.3 ps, `axi_clk` 7.0 ps (SS) | `signoff run` |
 | clock slew | 60 ps (kit) | 57.0 ps at TT | `signoff run` |
 | electrical | slew, capacitance and fanout within the kit's limits | no pin over; worst slew 319.7 ps against 320 ps | `signoff run` |
-| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.22%; top 1.09% VDD, 0.97% VSS with its bumps as sources | `signoff run` |
+| static IR drop | 2% per rail (0.4% slice, 1.6% top) | slice 0.22% VDD, 0.21% VSS; top 1.09% VDD, 0.97% VSS with its bumps as sources | `signoff run` |
 | power | estimate about 0.31 W | 249.8 mW at TT in the workload, each slice at 48.2 mW | `signoff run` |
 | DRC, LVS | clean | pass at both levels | `signoff run` |
 | testbench | every run passes | 12 of 12 | `make test` |
 | reset | no control output unknown after reset | 0 of 15 unknown (four-state Icarus run) | `make check-reset` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI signoff |
 | scan shift | every chain flushes | slice 4 of 4, top 9 of 9 | `make scan-shift` |
-| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20 (signoff run of commit `731f21d`); top 30 of 30 and 19 of 20 | `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | `runs/mutants.rst` |
 
 Figures that rest on ideal clocks, on placement estimates of the wires or on
 the fakeram models, which have only a typical timing view, are estimates.
 
 ## Status
 
-Both levels give SIGNOFF PASS, and the project's own checks pass, but the
-design is not yet signed off as a whole: that needs one `make signoff` from
-an empty build folder, which has not been completed for the present commit.
-
-The slice signs off with the one rebudgeted slice constraint set:
-`signoff run` gives SIGNOFF PASS with 29 checks on the slice that
-`make signoff` built from an empty build folder with the flow of commit
-`0933612` (slice route 15 in `runs/index.rst`, record `runs/rebudget.rst`).
-Its ECO stage was rerun with the flow of commit `169f618` and its GDS,
-netlist and views came out byte for byte the same. RTL is frozen at commit
+The design is signed off, and release 1.0 is commit `0c3a0f7`. From a
+fresh clone of that commit with an empty build folder, `make signoff` built
+both levels to GDS, ECO and Vt stages included, in 4 h 8 min and gave
+SIGNOFF PASS at the slice (28 checks) and the top (29 checks), and every
+own check passed: flat timing in all four runs with every slice port within
+its budget, insertion and skew, scan shift, Vt mix, utilization, channels,
+latencies and the four-state reset. `make handoff` then built every view
+and the assembly read-back passed. `signoff run --release` gave SIGNOFF
+PASS at the slice (29 checks) and the top (30 checks). The `lock` check had
+nothing to compare in the build's own runs and passed in the release runs.
+`signoff/pending` is empty. The slice is signed off with the one rebudgeted
+slice constraint set (`doc/budget.rst`, Rebudget). RTL is frozen at commit
 `3fcafc5`; the later changes, each with its reason, are listed in
 `doc/plan.rst` (RTL freeze).
-
-The top of commit `169f618` (top route 21, record `runs/top_closure.rst`,
-section "Clock balance behind the slice's clock pin") was built from its
-clock stage in the build folder of that clean build. Its signoff run
-(`signoff run signoff/leoben_arn.toml`) gives SIGNOFF PASS with 29 checks,
-and `signoff/pending` is empty. Flat timing of the assembled design passes
-at SS and FF in both modes with every slice port within its budget, the
-scan shift flushes every chain, the own checks pass, and `make handoff`
-builds every view of this layout. `signoff run --release` on these two
-layouts gives SIGNOFF PASS at both levels (29 checks at the slice, 30 at the
-top), but it is not the release run, and no release is made.
 
 Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/numerics.rst`),
@@ -91,22 +83,17 @@ Closed:
   the top, one of them for the `axi_clk` flops); the shift simulation
   flushes every chain of the final netlists.
 - The one rebudget of the slice constraints (`doc/budget.rst`, Rebudget).
-- The slice, signed off with the rebudgeted set (SIGNOFF PASS, flow of
-  commit `0933612`, built by `make signoff` from an empty build folder).
-- The top, signed off against that slice (SIGNOFF PASS, top route 21).
-- Flat timing with every slice port within budget, insertion and skew
-  across both levels (top route 21).
+- Both levels signed off from one `make signoff` from an empty build folder
+  (release 1.0), with flat timing, insertion and skew across both levels.
 - Coverage at 100% of lines and branches at both levels, in CI.
-- The hand-off views (`make handoff`) of the layout of commit `169f618`.
+- The hand-off views (`make handoff`) of release 1.0.
 
 Open:
-- `make signoff` from an empty build folder at the present commit, and
-  release 1.0 with `signoff run --release` at both levels. In the clean
-  build of commit `0933612` the slice took about three hours to its GDS, and
-  the top's ECO stage, which reads the routed slice, waits for it.
 - The top's worst slew pin stands 0.3 ps under the limit (319.7 ps against
-  320 ps at `_3010_/Y`, an `INVx1` after a spine register); the ECO stage's
-  10% slew margin did not reach it, and why was not read.
+  320 ps at `_3010_/Y`, an `INVx1` after a spine register that drives a
+  slice input). The ECO stage's `repair_design -slew_margin 10` leaves nets
+  that end on a slice pin, so its margin does not reach them
+  (`runs/release.rst`, Open).
 - Three surviving mutants (top #105, slice #4 and #109) are shown to be
   equivalent at the ports in `runs/mutants.rst`; signoff still counts
   them as survivors, within its limits.
