@@ -8,15 +8,16 @@ run at both levels, each with its own ``--out``. This is clean build 22 in
 the run table. Beside the build ran six short OpenROAD sessions on the
 routed top of an earlier build folder (see Open), from 1 h 37 min to
 1 h 52 min, the slice's release run from 3 h 5 min to 3 h 24 min, and the
-top's release run from 3 h 37 min, in the top's signoff run.
+top's release run from 3 h 37 min to 4 h 33 min, beside the top's signoff
+run, the own checks and ``make handoff``.
 
 Build
 -----
 
 ``make signoff`` ended with exit status 0 after 4 h 7 min 36 s (started
-01:03:29, ended 05:11:05), with a peak resident size of 22.8 GB for one
-process and 38.4 GB in use on the machine during the top's detailed route
-beside the slice's ECO stage.
+01:03:29, ended 05:11:05). Its largest process peaked at 22.8 GB resident,
+and the machine's memory in use, sampled once a minute, peaked at 38.4 GB
+of 47 GB during the top's detailed route beside the slice's ECO stage.
 
 .. list-table::
    :header-rows: 1
