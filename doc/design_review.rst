@@ -157,7 +157,11 @@ section Model check.
        cycles at every layer change.
      - minor
      - Gamma beats are accepted in any idle cycle of the residual stream,
-       also between the beats of a row.
+       also between the beats of a row. A layer change then costs no row time
+       when every row of the layer two back has been normalized by the time
+       the load begins, which takes layers of at least ten rows with peers
+       answering within 900 cycles and each load in the last row of the layer
+       before it.
      - ``+test=r10_layer_change``
    * - R16
      - Rescale commands had no flow control. When rows complete in a burst,

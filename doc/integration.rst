@@ -227,9 +227,15 @@ At the pins every rising edge of ``axi_clk`` coincides with a rising edge of
 ``clk``. The SDC times the two as synchronous clocks with these edges
 aligned, ``axi_clk`` with a period of 2 ns and its first rise at 0, and puts
 30 ps of setup and 8 ps of hold uncertainty on each. In ``shift`` both run at
-100 MHz with aligned rising edges. A core reset must not stop or restart the
-divider. The block has no other clock and no asynchronous crossing. The skew
-of ``clk`` over the flops of both levels is capped at 100 ps.
+100 MHz with aligned rising edges. Registers pass state both ways between the
+two clocks, and ``rst_n`` reaches ``axi_clk`` registers directly, so an offset
+between the rising edges at the two pins costs setup margin on the crossings
+of one direction and hold margin on those of the other. The block's timing
+covers an offset of at most 8 ps either way, the hold uncertainty, which then
+also has to cover any other error of the two edges. A core reset must not stop
+or restart the divider. The block has no other clock and no asynchronous
+crossing. The skew of ``clk`` over the flops of both levels is capped at
+100 ps.
 
 .. list-table:: Insertion delay and skew (ps)
    :header-rows: 1
@@ -443,8 +449,8 @@ reset. Software then writes EPSILON and RANK and loads the gamma of the first
 layer on the residual stream. The ingress readies and ``st_in_ready`` stay
 low until RANK has been written (STATUS.CONFIGURED), and peer statistic words
 offered earlier wait in the link layer. The first row beat sets the block's
-row count, and the credit counter counts from the first cycle with ``rst_n``
-high.
+row count, and the credit counter counts every pulse from the first edge
+that samples ``rst_n`` high.
 
 An AXI reset alone may come at any time. It clears the AXI handshake state
 and the error counts in STATUS and holds the AXI readies and valids low. A

@@ -45,14 +45,17 @@ control logic goes on: a gamma load taken while ``test_mode`` is 1 still
 toggles the bank bit and counts in LAYER but stores nothing in the gamma
 store (the slice's register copy of word 0 is still written), a row taken then
 keeps the sums of the earlier row in its slot, and what the egress buffer
-returns then is undefined. ``test_mode`` is 0 in functional operation.
+returns then is undefined. A row taken while ``test_mode`` is 1, or one that
+takes a bank loaded then, gives undefined normalized values. ``test_mode`` is
+0 in functional operation.
 
 Both resets are sampled on a rising edge of their own clock and must be held
 low for at least 16 cycles of ``clk``. The AXI master runs on the same
 ``axi_clk``. The readies and valids named below are low at every edge after
-the first one that samples their reset low. A transfer at that first edge is
-discarded with the rest of the traffic in flight (an AXI transaction is then
-answered as described below).
+the first one that samples their reset low. For the AXI readies in a core
+reset, that edge is the first ``axi_clk`` edge that samples ``rst_n`` low. A
+transfer at that first edge is discarded with the rest of the traffic in
+flight (an AXI transaction is then answered as described below).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -88,8 +91,8 @@ requirement on the system, because the block cannot tell an old statistic or a
 beat from the middle of a row from new traffic (the row header still lets it
 count such a beat as a protocol error, see Link ingress).
 
-The credit counter is zero after reset and counts a pulse on
-``lnk_out_credit`` from the first cycle with ``rst_n`` high.
+The credit counter is zero after reset and counts every pulse on
+``lnk_out_credit`` from the first edge that samples ``rst_n`` high.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
@@ -98,8 +101,10 @@ While ``axi_aresetn`` is low, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low and the AXI
 handshake state is cleared. A transfer at the first edge that samples
 ``axi_aresetn`` low, and any transaction still held then, has no effect and
-gets no response. The error counts in
-STATUS are cleared. RANK,
+gets no response. The error counts in STATUS are cleared. With the first
+edge that samples ``axi_aresetn`` high taken as edge 0 of ``clk``, the counts
+leave out a peer statistic transferred on ``st_in`` up to edge 2 and a row
+beat taken up to edge 3, and count those from edges 3 and 4 on. RANK,
 EPSILON, LAYER, the gamma bank bit and the datapath keep their state and
 traffic goes on. An access offered in the first ``axi_clk`` cycle after
 ``axi_aresetn`` rises is accepted and completed normally.
@@ -257,10 +262,10 @@ beat with ``fab_res_gamma`` = 0). At most one row beat is taken every two
 cycles. The depth of the buffers is not part of the interface, so a source
 must not rely on one stream being taken ahead of the others. A beat is at
 ingress in the cycle of the last of its three transfers, and the latency
-bounds count from that cycle. The first beat of a
-row is held back while the row-buffer slot ``row[3:0]`` is still in use by an
-earlier row, and until the statistic word of the slot's previous row has been
-sent on ``st_out``.
+bounds count from that cycle and end at the first edge at which the output's
+valid is high. The first beat of a row is held back while the row-buffer slot
+``row[3:0]`` is still in use by an earlier row, and until the statistic word
+of the slot's previous row has been sent on ``st_out``.
 
 After a core reset the block takes the row number of the first beat from its
 header and counts rows itself from then on. Each accepted beat whose header
@@ -273,8 +278,7 @@ Gamma
 A beat with ``fab_res_gamma`` = 1 carries 16 gamma values. A load is 64 such
 beats, beat k for elements 16k to 16k+15, and is accepted alone, in any cycle
 in which no row beat is taken. Gamma beats may come between rows or between
-the beats of a row, in idle cycles of the residual stream, so that a layer
-change costs no row time.
+the beats of a row, in idle cycles of the residual stream.
 
 The block holds two gamma banks and a bank bit. A load writes the bank that
 the bit does not select. The bit toggles when the 64th beat of a load is
@@ -284,7 +288,15 @@ L the gamma of layer L, the fabric sends the 64th gamma beat of layer L+1 after
 the first beat of that row.
 
 A gamma beat is held back while a row that takes the bank it would write has
-not been normalized completely.
+not been normalized completely. A load therefore begins only after the last
+residual beat of every row that takes the bank it writes (the load of layer
+L+1 after the last row of layer L-1), because its held beats would otherwise
+stop those rows on ``fab_res``.
+
+A layer change costs no row time when every row of the layer two back has
+been normalized by the time the load begins. With peers answering within 900
+cycles and each load in the last row of the layer before it, that takes
+layers of at least ten rows.
 
 Residual write-back
 ~~~~~~~~~~~~~~~~~~~
@@ -453,10 +465,11 @@ Registers
 The register slave is AXI4-Lite on ``axi_clk`` with 32-bit data and a 12-bit
 byte address. Address bits [1:0] are ignored, and 0x010 to 0xFFF are
 unmapped. It holds one write and one read in progress. AW and W may
-arrive in either order or together; the write takes effect, and B is given,
-once both are held. Write strobes select the bytes written. A read and a
-write that take effect in the same cycle on one register return the value from
-before the write.
+arrive in either order or together. The write takes effect, and B is given,
+once both are held and the previous write's B has been accepted. A read takes
+effect once the previous read's R has been accepted. Write strobes select the
+bytes written. A read and a write that take effect in the same cycle on one
+register return the value from before the write.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -480,7 +493,8 @@ before the write.
      - LAYER
      - RO
      - 0
-     - [15:0] completed gamma loads, [16] gamma bank taken by new rows
+     - [15:0] completed gamma loads, modulo 2^16, [16] gamma bank taken by
+       new rows
    * - 0x00C
      - STATUS
      - RO
@@ -516,4 +530,6 @@ then 0. Reserved bits read 0. The error counts are cleared by either reset.
 
 A row takes EPSILON when its group sum is formed. Software changes EPSILON
 only while no row is open, so that every rank of the group uses one value for
-a row.
+a row. Software changes RANK only while no row is open, because it is the
+source rank of the own statistic words, the rank of the egress header and the
+rank of the own-rank test on ``st_in``.

@@ -45,10 +45,10 @@ Operations
    The sign bit of every operand is taken as 0. Used with n = 4 x ``LANES``
    for a slice's partials, n = 4 for the slice sums and n = 9 for the group
    sum. For n up to 4 the result is the exact sum, rounded once. For n above
-   4 every operand is first cut 32 places below the least significant bit of
-   the operand with the largest exponent. The cut operands are added exactly,
-   and the sum is rounded once with any cut bit acting as a sticky bit below
-   all kept places. The rule is symmetric in the operands, so the result does
+   4 every operand keeps, below the least significant bit of the operand with
+   the largest exponent, only the next 32 places, and is cut below them. The
+   cut operands are added exactly, and the sum is rounded once with any cut
+   bit acting as a sticky bit below all kept places. The rule is symmetric in the operands, so the result does
    not depend on their order. It differs from the exact rounding only where
    two or more cut operands carry into a run of ones that reaches the
    rounding place. An exact sum of more operands would need about 24 more

@@ -36,8 +36,11 @@ row-buffer slots leave room for a slow peer.
    bank bit selects, both latched in the slot table at its first beat. The
    first beat waits while that slot is in use. Gamma beats are taken in the
    idle cycles of the residual stream, between rows or between the beats of a
-   row, so a layer change costs no row time. The first beat also waits until
-   the own statistic word of the slot's previous row has been sent.
+   row. A layer change costs no row time when every row of the layer two back
+   has been normalized by the time the load begins, which takes layers of at
+   least ten rows with peers answering within 900 cycles and each load in the
+   last row of the layer before it. The first beat also waits until the own
+   statistic word of the slot's previous row has been sent.
 2. Slice accumulate. Each lane adds its three inputs with a single rounding to
    FP32, writes the sum to the row buffer, rounds it to BF16 for the residual
    write-back, and squares and accumulates it into four interleaved partial

@@ -29,7 +29,7 @@ row says otherwise.
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | met in the top's signoff run at every corner and mode | `signoff run` |
 | flat timing | every slice port within its budget, both corners and modes | passes in all four runs: setup +5.2 ps (SS), hold +6.0 ps (`clk`, FF) and +14.0 ps (`axi_clk`, FF); every port of every slice instance within budget, the closest 29.2 ps inside it | `make flat-timing` |
-| row interval | at most 128 cycles | 128 | `make check-latency` |
+| row interval | at most 128 cycles in layers of at least ten rows (peers within 900 cycles, each gamma load in the last row of the layer before it) | 128 | `make check-latency` |
 | statistic latency | at most 24 cycles | 23 | bench, workload run |
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
 | slice size | about 26,000 cells | 46,505 cells after synthesis (estimate corrected to 46,500; ceiling 52,000) | `doc/plan.rst` (Design size) |
