@@ -37,8 +37,6 @@ set_timing_derate -late -cell_delay 1.10 $memories
 
 # test mode held for the whole test
 set_case_analysis 1 [get_ports test_mode]
-# shift held, so the chains are timed from flop to flop
-set_case_analysis 1 [get_ports scan_en]
 
 # port electrical
 set_load 10 [all_outputs]
@@ -81,7 +79,7 @@ set_output_delay {*}$core -max $output_max [get_ports nm_*]
 set_output_delay {*}$core -min $output_min [get_ports nm_*]
 
 # scan chains, with the budget of this mode
-set_input_delay {*}$core -max $scan_input_max [get_ports scan_in*]
-set_input_delay {*}$core -min $scan_input_min [get_ports scan_in*]
+set_input_delay {*}$core -max $scan_input_max [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min $scan_input_min [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max $scan_output_max [get_ports scan_out*]
 set_output_delay {*}$core -min $scan_output_min [get_ports scan_out*]

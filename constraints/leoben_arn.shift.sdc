@@ -30,8 +30,6 @@ set_timing_derate -late -cell_delay 1.10 $memories
 
 # test mode held for the whole test
 set_case_analysis 1 [get_ports test_mode]
-# shift held, so the chains are timed from flop to flop
-set_case_analysis 1 [get_ports scan_en]
 
 # port electrical
 set_load 10 [all_outputs]
@@ -84,6 +82,10 @@ set_input_delay {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
+# the enable reaches the flops and clock gates of both clocks; with the rising edges aligned in this mode,
+# clk serves as its reference
+set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$axi -max $scan_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$axi -max $scan_budget [get_ports {scan_out[8]}]

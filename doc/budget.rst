@@ -7,8 +7,9 @@ single constraint set that must hold in every position. The set is given in
 ``constraints/arn_slice.func.sdc`` and, with the 10 ns clock of scan shift, in
 ``constraints/arn_slice.shift.sdc``. It holds an assumed clock latency for the
 top's trunk and an input and output delay for every port. It was set from
-the floorplan at RTL freeze, and it is rebudgeted once from the first flat
-timing run of the assembled design with extracted parasitics.
+the floorplan at RTL freeze and rebudgeted once, from the third flat timing
+run of the assembled design with extracted parasitics, not from the first
+as the specification asks (see Rebudget).
 
 Every functional slice port is registered inside the slice, and its other end
 is registered in the spine of the top. No logic stands between the two
@@ -77,9 +78,10 @@ Output, early (-40 ps)
 
 The reset ``rst_n`` comes from a registered pipeline in the spine and takes
 the input budget. The scan ports ``scan_in`` and ``scan_out`` take the data
-budgets in ``func``, and 2,100 ps late in ``shift`` against its 10 ns clock. ``scan_en`` and
-``test_mode`` are held by case analysis and ``clk`` carries the clock, so these
-three have no budget.
+budgets in ``func``, and 2,100 ps late in ``shift`` against its 10 ns clock.
+``scan_en`` is held at 0 by case analysis in ``func`` and takes the bounds of
+``scan_in`` in ``shift``. ``test_mode`` is held by case analysis in both modes
+and ``clk`` carries the clock, so these two have no budget.
 
 .. list-table:: First budget, from the floorplan at RTL freeze (ps, from the mean clock arrival at the slice's registers)
    :header-rows: 1
@@ -162,10 +164,46 @@ the bounds from them with a margin of about 15 to 20 ps for the next layout
 of the top. It is made once, and the set that results is frozen for both
 levels; a later miss is closed in the layout.
 
-The flat run behind it timed the top of commit ``8e3b7d7`` (the floorplan by
-data flow, with the spine registers apart) against the slice of commit
-``731f21d``, both with their signoff parasitics (record of the top
-floorplan, Flat timing). That run kept the worst figure of each side over
+The specification asks for the rebudget from the first flat timing run with
+extracted parasitics. It was taken from the third, so that requirement is
+not met. The first two runs were passed over because their figures came
+from faults of the top that were then mended in its layout, and a budget
+set from them would have carried those faults into the slice's set.
+
+.. list-table:: Flat timing runs with extracted parasitics before the rebudget (``func``, ps)
+   :header-rows: 1
+
+   * - run
+     - layouts
+     - slice inputs, late
+     - slice outputs, early
+     - ``clk`` skew, SS
+     - reason not used
+   * - first
+     - top of the record Top ECO stage and GDS, slice of the record Slice
+       ECO stage (record First flat timing)
+     - 649.3 (``u_slice1/in_slot[1]``), scan inputs 756.5, SS;
+       2,257 at the scan inputs in ``shift``
+     - -71.6 (``u_slice3/scan_out[1]``), SS
+     - 153.8
+     - 1,644 nets of the top's clock trunk had no parasitics, because each
+       trunk buffer had the name of its net, so the clock arrivals from
+       which every budget counts were not extracted
+   * - second
+     - top of commit ``e60e515``, slice of commit ``c3fc853`` (record Top
+       against the slice with spread pins, Flat timing)
+     - 720.4 (``u_slice3/in_slot[0]``) at SS, 605.0 at FF; 2,164 at the
+       scan inputs in ``shift``
+     - -55.6 (``u_slice3/wb_data[33]``) at SS, -34.2 at FF
+     - 240.4
+     - synthesis had merged the spine's four per-slice registers of each
+       port into one, and the skew across both levels was 240.4 ps against
+       its cap of 100 ps
+
+The run behind the rebudget timed the top of commit ``8e3b7d7`` (the
+floorplan by data flow, with the spine registers apart) against the slice
+of commit ``731f21d``, both with their signoff parasitics (record of the
+top floorplan, Flat timing). That run kept the worst figure of each side over
 all ports and instances, and the worst functional input, but not the figure
 of each port group: its per-port tables stayed in the build folder, which is
 not kept. The data groups therefore take one bound per side, set by the
@@ -239,7 +277,9 @@ Reading of the new bounds:
   path.
 * In ``shift`` a slice chain can start or end at a top scan port, whose
   tester budget is 2,000 ps of the 10 ns shift clock; the flat run read
-  2,241 ps there.
+  2,241 ps there. ``scan_en`` comes from the top's port through a buffer
+  tree and takes the same bounds. It was held by case analysis in every
+  mode of that run, so no flat figure of it stands behind them.
 
 Budget in flat timing
 ---------------------
@@ -329,9 +369,9 @@ can be set on the make command line as ``FLAT_SLICE_NETLIST``,
 
 Flop arrivals leave out the memories and the clock gates. The sequential
 libraries are read from a copy without the condition on the clock gate's
-falling arc, as signoff reads them, because with ``scan_en`` held at 1 that
-condition stops the rising edge at every gate and leaves the flops behind it
-untimed in ``shift``. Warnings from the constraints and the run time are
+falling arc, as signoff reads them, because with the test enable held at 1
+that condition stops the rising edge at every gate and leaves the flops
+behind it untimed. Warnings from the constraints and the run time are
 listed in the summary for information. A run that cannot read an input,
 or stops, fails, and ``make flat-timing`` fails when any run does.
 

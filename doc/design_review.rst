@@ -98,8 +98,8 @@ section Model check.
        a deeper reset pipeline.
      - serious
      - A core reset is applied to the whole scale-up group. The counter's
-       reset depth matches the credit input path, and a pulse is counted from
-       the first cycle after reset.
+       reset depth matches the credit input path, and every pulse is counted
+       from the first edge that samples ``rst_n`` high.
      - ``+test=r8_core_reset``
    * - R9
      - A registered ``scan_en`` sits on a chain and shifts with the pattern,
@@ -108,8 +108,9 @@ section Model check.
      - serious
      - Scan ports are not registered. ``scan_en`` is a buffered tree timed in
        ``shift`` and ``test_mode`` is held by case analysis.
-     - the scan shift simulation through every chain of both levels, not run
-       yet
+     - the scan shift simulation through every chain of both levels, and
+       ``scan_en`` timed in the ``shift`` signoff runs of both levels and in
+       flat timing
    * - R10
      - Rows took ``LAYER[0]`` and gamma went to ``(LAYER+1)[0]``, so software
        had to change LAYER between two stream events it cannot see. An early

@@ -344,10 +344,15 @@ needs the old value.
      - ``axi_clk``
      - 500, 0
      - 500, 0
-   * - test controls
-     - ``scan_en``, ``test_mode``
+   * - scan enable
+     - ``scan_en``
      - none
-     - held by case analysis
+     - held at 0 by case analysis
+     - none
+   * - test mode
+     - ``test_mode``
+     - none
+     - held at 0 by case analysis
      - none
 
 In ``shift`` the budgets are the same against the 10 ns clocks, except that
@@ -569,9 +574,11 @@ scan flop and to the test enable of every clock gate, and it is timed in
 ``shift``. It must be held at 0 in functional operation. ``test_mode`` holds
 the chip enables of every SRAM and the enables of the gamma store low, so
 that a scan test leaves the memories as they were, and it is 0 in functional
-operation. Both are held by case analysis in each mode and have no port
-budget. Shift runs at 100 MHz with 2,000 ps of external delay on each scan
-port. Capture is timed only as mode ``func``, with ``test_mode`` at 0.
+operation. ``test_mode`` is held by case analysis in each mode and has no port
+budget. ``scan_en`` is held at 0 in ``func``. Shift runs at 100 MHz with
+2,000 ps of late and 0 ps of early external delay on each scan port,
+``scan_en`` included, against ``clk``. Capture is timed only as mode
+``func``, with ``test_mode`` at 0.
 
 Estimates and items not run
 ---------------------------

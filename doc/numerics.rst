@@ -48,10 +48,10 @@ Operations
    4 every operand keeps, below the least significant bit of the operand with
    the largest exponent, only the next 32 places, and is cut below them. The
    cut operands are added exactly, and the sum is rounded once with any cut
-   bit acting as a sticky bit below all kept places. The rule is symmetric in the operands, so the result does
-   not depend on their order. It differs from the exact rounding only where
-   two or more cut operands carry into a run of ones that reaches the
-   rounding place. An exact sum of more operands would need about 24 more
+   bit acting as a sticky bit below all kept places. The rule is symmetric in
+   the operands, so the result does not depend on their order. It differs
+   from the exact rounding only where two or more cut operands carry into a
+   run of ones that reaches the rounding place. An exact sum of more operands would need about 24 more
    places per operand and twice the cells.
 
 ``mul3(x, s, g)``

@@ -678,6 +678,9 @@ hold under 5% derate. Clock
 gates take ``scan_en`` as test enable, and ``test_mode`` holds every SRAM chip
 enable low. The scan ports are not registered. ``scan_en`` is a buffered tree
 timed in ``shift`` and ``test_mode`` is held by case analysis in each mode.
+The flow's stages are timed with the functional set, which holds ``scan_en``
+at 0, so the ECO stage releases it and repairs its hold against the early
+input delay of the ``shift`` set.
 
 Sizing of LANES
 ---------------

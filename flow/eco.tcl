@@ -7,6 +7,14 @@ set top_layer $::env(FLOW_TOP_LAYER)
 
 # timing from the routed wires, extracted in a session of their own
 read_parasitics $::env(FLOW_SPEF)
+
+# scan_en is held at 0 here but timed in shift, where it may switch at the tester's clock edge; no
+# earlier stage repairs its hold, and the slice's tree reached the control registers 20 ps early at
+# the fast corner after the clock stage, so it is released and given the shift set's early delay
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+set_input_delay {*}[at_mean_arrival clk] -min $::env(FLOW_SCAN_ENABLE_MIN) $scan_enable
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 # the fanout count crashes this OpenSTA build (CheckFanouts::check) on the routed slice, so fanout

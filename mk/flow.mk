@@ -21,6 +21,8 @@ arn_slice_KEEP_COST := 2000
 arn_slice_SEPARATE_REGISTERS :=
 arn_slice_TOP_LAYER := M5
 arn_slice_SLEW_MARGIN := 0
+# early input delay of scan_en in shift, for the ECO stage's hold repair (constraints/arn_slice.shift.sdc)
+arn_slice_SCAN_ENABLE_MIN := -10
 # tracks held in reserve by the global route, for its first route and for the route after repair;
 # the lower layers carry most pin access, so they keep more; with 0.45 on M2 the first route ended
 # with 54 overflows, and the route after repair at the first route's figures with 30 in the passage
@@ -59,6 +61,8 @@ leoben_arn_TOP_LAYER := M7
 # the ECO stage's repair reads new wires from the placement's estimate; one spine net so repaired
 # was routed to 332 ps of slew, 4% over the 320 ps limit
 leoben_arn_SLEW_MARGIN := 10
+# early input delay of scan_en in shift, for the ECO stage's hold repair (constraints/leoben_arn.shift.sdc)
+leoben_arn_SCAN_ENABLE_MIN := 0
 # the spine has only M2, M4 and M6 east-west; at the slice's figures the first route left 450
 # horizontal overflows there after three rounds, at these 4
 leoben_arn_GRT_FIRST := M2 0.25 M3 0.15 M4-M7 0.03
@@ -204,7 +208,7 @@ $$($(1)_DIR)/5_3_route.odb: $$($(1)_DIR)/5_3_route.hash
 # and the next round starts afresh with that cell's nets unrouted as well
 $$($(1)_DIR)/5_4_eco.hash: $$($(1)_DIR)/5_3_route.odb $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
 	$(FLOW_STAMP) $$@ flow/eco.tcl flow/extract.tcl flow/fill.tcl $(FLOW_COMMON) $$< $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
-	  $$($(1)_MACRO_LIBS_FAST) -- $$($(1)_ROUTE_THREADS) $$($(1)_SLEW_MARGIN)
+	  $$($(1)_MACRO_LIBS_FAST) -- $$($(1)_ROUTE_THREADS) $$($(1)_SLEW_MARGIN) $$($(1)_SCAN_ENABLE_MIN)
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
 	$$($(1)_ENV) FLOW_CORNERS=slow FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef \
 	  $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_extract.log flow/extract.tcl
@@ -212,7 +216,7 @@ $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.hash
 	for round in 1 2 3 4 5; do \
 	  $$($(1)_ENV) FLOW_CORNERS="slow fast" FLOW_INPUT_DB=$$($(1)_DIR)/5_3_route.odb FLOW_SDC=$$($(1)_SDC) \
 	    FLOW_SPEF=$$($(1)_DIR)/5_3_route.spef FLOW_THREADS=$$($(1)_ROUTE_THREADS) FLOW_SLEW_MARGIN=$$($(1)_SLEW_MARGIN) \
-	    $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_eco.log flow/eco.tcl && exit 0; \
+	    FLOW_SCAN_ENABLE_MIN=$$($(1)_SCAN_ENABLE_MIN) $(FLOW_OPENROAD) -log $$($(1)_DIR)/logs/5_4_eco.log flow/eco.tcl && exit 0; \
 	  cp $$($(1)_DIR)/logs/5_4_eco.log $$($(1)_DIR)/logs/5_4_eco_round$$$$round.log; \
 	  grep -q 'DRT-1231' $$($(1)_DIR)/logs/5_4_eco.log || exit 1; \
 	done; exit 1

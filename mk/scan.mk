@@ -5,7 +5,7 @@ SCAN_SLICE_NETLIST ?= $(FLOW_BUILD)/arn_slice/6_final.v
 SCAN_TOP_NETLIST ?= $(FLOW_BUILD)/leoben_arn/6_final.v
 SCAN_SLICE_CHAINS ?= $(FLOW_BUILD)/arn_slice/scan_chains.txt
 SCAN_TOP_CHAINS ?= $(FLOW_BUILD)/leoben_arn/scan_chains.txt
-SCAN_SHIFT := python3 scripts/scan_shift.py --liberty $(FLOW_LIB_DIR)
+SCAN_SHIFT := python3 scripts/scan_shift.py --liberty $(FLOW_LIB_DIR) --enable scan_en
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-bad
 

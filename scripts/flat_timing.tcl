@@ -240,7 +240,7 @@ proc port_group {name} {
   foreach {group patterns} {
     reset {rst_n} ingress {in_valid in_peer* in_part* in_res* in_slot* in_last} "ingress ready" {in_ready}
     "gamma write" {gw_*} write-back {wb_*} statistic {sq_*} "rescale command" {sc_*} "normalized output" {nm_*}
-    "scan input" {scan_in*} "scan output" {scan_out*}
+    "scan enable" {scan_en} "scan input" {scan_in*} "scan output" {scan_out*}
   } {
     foreach pattern $patterns {
       if {[string match $pattern $port]} {

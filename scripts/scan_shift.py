@@ -237,6 +237,7 @@ def main():
     parser.add_argument('--netlist', action='append', required=True, help='gate-level netlist, repeated for blocks')
     parser.add_argument('--chains', required=True, help='scan_chains.txt of the stitched level')
     parser.add_argument('--sdc', required=True, help='shift constraints, for the clocks and held ports')
+    parser.add_argument('--enable', required=True, help='scan enable port, high for the whole simulation')
     parser.add_argument('--liberty', default=os.path.join(ROOT, 'build/flow/liberty'))
     parser.add_argument('--work', required=True)
     args = parser.parse_args()
@@ -247,6 +248,9 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     chains = read_chains(args.chains)
     clocks, held = read_shift_sdc(args.sdc)
+    if held.get(args.enable, 1) != 1:
+        fail(f'{args.sdc} holds {args.enable} low')
+    held[args.enable] = 1
     ports = module_ports(open(args.netlist[0]).read(), args.top)
     if ports is None:
         fail(f'{args.netlist[0]} has no module {args.top}')

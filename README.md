@@ -29,6 +29,7 @@ row says otherwise.
 | uncertainty and OCV | setup 30 ps, hold 8 ps, 5% | in both SDC sets | `constraints/` |
 | port budgets | link and statistic 400 ps, fabric 550 ps, AXI 1,000 ps | met in the top's signoff run at every corner and mode | `signoff run` |
 | flat timing | every slice port within its budget, both corners and modes | passes in all four runs: setup +5.2 ps (SS), hold +6.0 ps (`clk`, FF) and +14.0 ps (`axi_clk`, FF); every port of every slice instance within budget, the closest 29.2 ps inside it | `make flat-timing` |
+| slice rebudget | exactly once, from the first flat timing run with extracted parasitics | once, from the third such run: missed, since the first two were passed over | `doc/budget.rst` (Rebudget) |
 | row interval | at most 128 cycles in layers of at least ten rows (peers within 900 cycles, each gamma load in the last row of the layer before it) | 128 | `make check-latency` |
 | statistic latency | at most 24 cycles | 23 | bench, workload run |
 | normalization latency | at most 32 cycles | 28 | bench, workload run |
@@ -68,7 +69,9 @@ and the assembly read-back passed. `signoff run --release` gave SIGNOFF
 PASS at the slice (29 checks) and the top (30 checks). The `lock` check had
 nothing to compare in the build's own runs and passed in the release runs.
 `signoff/pending` is empty. The slice is signed off with the one rebudgeted
-slice constraint set (`doc/budget.rst`, Rebudget). RTL is frozen at commit
+slice constraint set (`doc/budget.rst`, Rebudget), which was taken from the
+third flat timing run with extracted parasitics, not from the first as the
+specification asks. RTL is frozen at commit
 `3fcafc5`; the later changes, each with its reason, are listed in
 `doc/plan.rst` (RTL freeze).
 
@@ -82,13 +85,26 @@ Closed:
 - Scan stitched by clock gate and location (four chains a slice, nine at
   the top, one of them for the `axi_clk` flops); the shift simulation
   flushes every chain of the final netlists.
-- The one rebudget of the slice constraints (`doc/budget.rst`, Rebudget).
 - Both levels signed off from one `make signoff` from an empty build folder
   (release 1.0), with flat timing, insertion and skew across both levels.
 - Coverage at 100% of lines and branches at both levels, in CI.
 - The hand-off views (`make handoff`) of release 1.0.
 
 Open:
+- `scan_en` is timed in `shift` at both levels, from the scan ports' input
+  delays in place of the case analysis that held it at 1, and the ECO
+  stage repairs its hold. Release 1.0 was timed and built without either,
+  and no build of this flow has been signed off yet. On the slice after its
+  clock stage, the shift set reads a hold miss of 20.5 ps at the fast corner
+  on 21 `scan_en` endpoints (the control registers near the pin), which one
+  hold cell mends.
+- The slice constraint set was rebudgeted once, as asked, but from the
+  third flat timing run with extracted parasitics, where the specification
+  asks for the first. The first run lacked the parasitics of the top's
+  clock trunk, and the second had the spine's per-slice registers merged
+  and 240.4 ps of skew across the levels, so both were passed over
+  (`doc/budget.rst`, Rebudget, with their figures). A second rebudget would
+  break the rule of exactly one, so this stays a miss.
 - The top's worst slew pin stands 0.3 ps under the limit (319.7 ps against
   320 ps at `_3010_/Y`, an `INVx1` after a spine register that drives a
   slice input). The ECO stage's `repair_design -slew_margin 10` leaves nets
