@@ -629,7 +629,9 @@ its four ``arn_slice`` instances refer to an empty cell of that name.
    * - slice timing models at SS, TT and FF
      - ``arn_slice/arn_slice_slow.lib``, ``arn_slice_typical.lib``,
        ``arn_slice_fast.lib``
-     - ``make slice-views``, one corner a session
+     - ``make slice-views``, one corner a session, from the ``func`` set
+       with ``scan_en`` released, so that the model also carries the checks
+       of ``scan_en`` for ``shift``
    * - frozen slice constraints by mode
      - ``arn_slice/arn_slice.func.sdc``, ``arn_slice.shift.sdc``
      - committed, copied by ``make handoff``

@@ -7,6 +7,9 @@ set views $::env(FLOW_VIEWS)
 # the routed parasitics, or the placement's estimate before routing, with the clock tree as built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# scan_en is timed at the top in shift, so the model carries its checks; held at 0 as in the functional
+# set, the pin would get none, and the top's functional set holds it at 0 as well
+unset_case_analysis [get_ports scan_en]
 if {[info exists ::env(FLOW_SPEF)]} {
   read_spef $::env(FLOW_SPEF)
 } else {
