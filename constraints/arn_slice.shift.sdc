@@ -17,6 +17,10 @@ set scan_input_max 2300
 set scan_input_min -10
 set scan_output_max 2300
 set scan_output_min -70
+# scan enable: the tester's 2,000 ps at the top's port and the top's buffer tree to every scan flop of
+# the block, which reaches the slice pins up to 954 ps later at SS (flat worst 2,954 ps)
+set scan_enable_max 3000
+set scan_enable_min -10
 
 # core clock
 create_clock -name clk -period 10000 [get_ports clk]
@@ -79,7 +83,9 @@ set_output_delay {*}$core -max $output_max [get_ports nm_*]
 set_output_delay {*}$core -min $output_min [get_ports nm_*]
 
 # scan chains, with the budget of this mode
-set_input_delay {*}$core -max $scan_input_max [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min $scan_input_min [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max $scan_input_max [get_ports scan_in*]
+set_input_delay {*}$core -min $scan_input_min [get_ports scan_in*]
+set_input_delay {*}$core -max $scan_enable_max [get_ports scan_en]
+set_input_delay {*}$core -min $scan_enable_min [get_ports scan_en]
 set_output_delay {*}$core -max $scan_output_max [get_ports scan_out*]
 set_output_delay {*}$core -min $scan_output_min [get_ports scan_out*]

@@ -234,6 +234,12 @@ foreach name {input_max input_min output_max output_min scan_input_max scan_inpu
   }
   set budget($name) $value
 }
+# scan_en has bounds of its own in the modes that time it
+foreach name {scan_enable_max scan_enable_min} {
+  if {[regexp -line "^set $name (-?\[0-9.\]+)" $slice_sdc -> value]} {
+    set budget($name) $value
+  }
+}
 # port groups of the budget table
 proc port_group {name} {
   set port [lindex [split $name /] end]
@@ -256,6 +262,13 @@ proc dict_get_default {dictionary key default} {
 set group_worst [dict create]
 proc port_budget {pin name} {
   set port [lindex [split [get_full_name $pin] /] end]
+  if {$port eq "scan_en"} {
+    set name [string map {input scan_enable} $name]
+    if {![info exists ::budget($name)]} {
+      error "scan_en is timed in this mode, but $::env(FLAT_SLICE_SDC) sets no $name"
+    }
+    return $::budget($name)
+  }
   set prefix [expr {[string match scan_* $port] ? "scan_" : ""}]
   return $::budget($prefix$name)
 }
