@@ -79,8 +79,8 @@ Output, early (-40 ps)
 The reset ``rst_n`` comes from a registered pipeline in the spine and takes
 the input budget. The scan ports ``scan_in`` and ``scan_out`` take the data
 budgets in ``func``, and 2,100 ps late in ``shift`` against its 10 ns clock.
-``scan_en`` is held at 0 by case analysis in ``func`` and takes the bounds of
-``scan_in`` in ``shift``. ``test_mode`` is held by case analysis in both modes
+``scan_en`` is held at 0 by case analysis in ``func`` and has bounds of its
+own in ``shift`` (see Rebudget). ``test_mode`` is held by case analysis in both modes
 and ``clk`` carries the clock, so these two have no budget.
 
 .. list-table:: First budget, from the floorplan at RTL freeze (ps, from the mean clock arrival at the slice's registers)
@@ -248,6 +248,12 @@ each mode.
      - no miss; figure not kept
      - as the outputs
      - 2,300, -70
+   * - ``scan_en``, ``shift``
+     - held by case analysis
+     - not timed in that run; 2,954.1 (``u_slice3/scan_en``, SS) in clean
+       build 23
+     - not timed in that run
+     - 3,000, -10, set when first timed
    * - clock
      - 250
      - insertion 535.5 (SS), skew across both levels 91.4
@@ -277,9 +283,14 @@ Reading of the new bounds:
   path.
 * In ``shift`` a slice chain can start or end at a top scan port, whose
   tester budget is 2,000 ps of the 10 ns shift clock; the flat run read
-  2,241 ps there. ``scan_en`` comes from the top's port through a buffer
-  tree and takes the same bounds. It was held by case analysis in every
-  mode of that run, so no flat figure of it stands behind them.
+  2,241 ps there.
+* ``scan_en`` was held by case analysis in every mode of that run, so it
+  is not part of the rebudget. It got its first bounds when it was first
+  timed in ``shift``: 3,000 ps late, the tester's 2,000 ps at the top's
+  port and up to 1,000 ps for the top's buffer tree, which reaches every
+  scan flop and clock gate of the block, and -10 ps early, as the other
+  inputs. The flat timing of clean build 23 reads it at up to 2,954.1 ps
+  at SS (``u_slice3/scan_en``).
 
 Budget in flat timing
 ---------------------

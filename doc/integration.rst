@@ -14,9 +14,10 @@ slice's own constraints in Leoben-ARN slice budget.
 Measured figures come from two layouts. The reference layout is the top of
 commit ``8e3b7d7`` (top route 10 of the run table) built against the
 signed-off slice of commit ``731f21d`` (slice route 13). The present layout is
-release 1.0, built by ``make signoff`` from an empty build folder at commit
-``0c3a0f7`` (clean build 22), whose databases repeat those of top route 21
-and slice route 15 exactly. Both sign off, the slice with the
+clean build 23, built from an empty build folder with the flow of commit
+``412454f`` and signed off with the constraints of commit ``59290f8``. It
+repeats the layouts of release 1.0 (commit ``0c3a0f7``) up to the ECO
+stage, which also repairs the hold of ``scan_en`` for ``shift``. Both sign off, the slice with the
 constraints as rebudgeted from the reference layout's flat timing. Its
 figures come from its signoff run and flat timing with the signoff
 parasitics, and the tables give them a column of their own.
@@ -255,7 +256,7 @@ crossing. The skew of ``clk`` over the flops of both levels is capped at
    * - ``axi_clk``, latest flop
      - 529.3
      - 345.7
-     - 507.4 (SS), 330.6 (FF)
+     - 507.5 (SS), 330.6 (FF)
    * - ``axi_clk``, skew
      - 10.7
      - 11.9
@@ -271,8 +272,8 @@ with wires estimated from placement, and the routed mean was not recorded.
 For the present layout the first four rows are from its flat timing and the
 mean arrival from its signoff run, both with the signoff parasitics. The
 top's tree is balanced to the slice's insertion behind an ideal clock pin,
-193.5 ps at SS as the slice's clock stage estimates it (186.0 ps routed).
-In the present layout the slices' flops arrive on average 6.7 to 15.0 ps
+193.5 ps at SS as the slice's clock stage estimates it (186.1 ps routed).
+In the present layout the slices' flops arrive on average 6.6 to 14.9 ps
 before the top's registers at SS.
 Flat timing runs at SS and FF only, so no insertion delay or skew has been
 measured at the typical corner.
@@ -385,25 +386,28 @@ the far side's budget.
      - +5.2 ps, ``u_stat/reply_row[1]`` to a reply table word gate
    * - top, hold slack over modes and corners (signoff run)
      - +10.3 ps
-     - +10.1 ps, ``u_ingress/join_part[235]`` to its spine register (FF)
+     - +7.8 ps, ``scan_en`` to ``u_regs.stat_errors[7]`` in ``shift`` (FF);
+       +10.1 ps in ``func``, ``u_ingress/join_part[235]`` to its spine
+       register
    * - top, clock slew at TT (signoff run)
      - 61.8 ps against 60 ps on 2 of 16,396 clock pins
      - 57.0 ps, no pin over 60 ps
    * - setup, ``func``, SS (flat timing)
      - -64.6 ps, ``scan_in[3]`` into ``u_slice1``
-     - +5.2 ps
+     - +5.3 ps
    * - hold, ``clk``, FF (flat timing)
      - not recorded
-     - +6.0 ps
+     - +6.3 ps in ``func``, +4.4 ps in ``shift``
    * - hold, ``axi_clk``, SS (flat timing)
      - -4.7 ps, ``rst_n`` to ``u_regs.configured``
-     - +17.6 ps
+     - +16.6 ps
 
 Flat slack is that of the assembled paths and does not depend on the slice
 budget. In the present layout's flat timing every port of every slice
-instance meets its budget at SS and FF in both modes; the closest is the
-early output budget, with 29.2 ps of margin at ``u_slice0/wb_data[37]``
-(SS). The slice's port budgets, which the reference layout missed, were
+instance meets its budget at SS and FF in both modes. The closest are the
+early input budget, with 18.5 ps of margin at ``u_slice0/sc_slot[3]`` (FF),
+and the early output budget, with 29.2 ps at ``u_slice0/wb_data[37]`` (SS).
+``scan_en`` stays 45.9 ps inside its late bound at ``u_slice3`` (SS). The slice's port budgets, which the reference layout missed, were
 rebudgeted once from its flat timing (Leoben-ARN slice budget, Rebudget).
 
 Resets
@@ -511,7 +515,7 @@ chip's supply up to the bumps lie outside this budget.
      - 0.24%
      - 1.21% (8.45 mV)
      - 1.45%
-     - top 1.09% (7.64 mV), each slice at 48.2 mW, release 1.0
+     - top 1.09% (7.64 mV), each slice at 48.2 mW, clean build 23
    * - VSS
      - 0.34%
      - 0.92% (6.44 mV)
@@ -577,7 +581,9 @@ that a scan test leaves the memories as they were, and it is 0 in functional
 operation. ``test_mode`` is held by case analysis in each mode and has no port
 budget. ``scan_en`` is held at 0 in ``func``. Shift runs at 100 MHz with
 2,000 ps of late and 0 ps of early external delay on each scan port,
-``scan_en`` included, against ``clk``. Capture is timed only as mode
+``scan_en`` included, against ``clk``. Inside the block ``scan_en`` reaches
+the slice pins up to 954 ps after the port at SS, within the slice's bound
+of 3,000 ps (Leoben-ARN slice budget, Rebudget). Capture is timed only as mode
 ``func``, with ``test_mode`` at 0.
 
 Estimates and items not run

@@ -577,7 +577,7 @@ most runs; each row names its state.
    * - clean build 22
      - both
      - commit ``0c3a0f7`` (release 1.0), make signoff from an empty build folder in a fresh clone, then make handoff and signoff run --release at both levels
-     - GDS, views and signoff at both levels (SIGNOFF PASS, slice 28 checks and top 29 with the lock not compared; with ``--release``, slice 29 and top top 30), own checks pass; 4 h 8 min
+     - GDS, views and signoff at both levels (SIGNOFF PASS, slice 28 checks and top 29 with the lock not compared; with ``--release``, slice 29 and top 30), own checks pass; 4 h 8 min
      - slice +5.7, top +5.22 signoff (the slice -26.31 and the top -10.79 routed, before ECO)
      - 0.0
      - slice +5.1, top +10.13 signoff
@@ -585,11 +585,22 @@ most runs; each row names its state.
      - 0 router markers after the ECO stages (three ECO rounds at the slice, two at the top); signoff DRC, LVS and routing pass
      - slice 6,977.6, top 12,268.8 (cells)
      - slice 53.68%, top 64% of the core
+   * - clean build 23
+     - both
+     - commit ``412454f`` (``scan_en`` timed in ``shift``, its hold repaired in the ECO stage, the slice's model with checks on it), built from an empty build folder, then make signoff, the slice's signoff record renewed (``96def95``) and its ``scan_en`` bounds set (``59290f8``)
+     - GDS and signoff at both levels (SIGNOFF PASS, slice 29 checks, top 30), flat timing passes in all four runs, own checks pass
+     - slice +5.3, top +5.3 signoff (the slice -26.31 and the top -10.79 routed, before ECO, as in clean build 22)
+     - 0.0
+     - slice +5.4, top +7.8 signoff (``scan_en`` in ``shift``, FF)
+     - 0
+     - 0 router markers after the ECO stages (three ECO rounds at the slice, two at the top); signoff DRC, LVS and routing pass
+     - slice 6,977.8, top 12,269 (cells)
+     - slice 53.68%, top 64% of the core
 
 The records of the runs that decided something are in this folder:
 ``slice_placement.rst``, ``top_placement.rst``, ``slice_final_placement.rst``,
 ``top_final_placement.rst``, ``slice_routing.rst``, ``slice_signoff.rst``,
-``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst``, ``top_ports.rst``, ``top_floorplan.rst``, ``rebudget.rst``, ``top_closure.rst`` and ``release.rst``, with the pictures ``arn_slice_place.png``,
+``top_clock.rst``, ``top_routing.rst``, ``slice_grid.rst``, ``scan_order.rst``, ``slice_eco.rst``, ``top_eco.rst``, ``flat_timing.rst``, ``vt_stage.rst``, ``slice_pins.rst``, ``mutants.rst``, ``top_final.rst``, ``top_ports.rst``, ``top_floorplan.rst``, ``rebudget.rst``, ``top_closure.rst``, ``release.rst`` and ``scan_enable.rst``, with the pictures ``arn_slice_place.png``,
 ``leoben_arn_place.png`` (the top of ``top_floorplan.rst``, placed with the flow of commit ``66d950b``),
-``arn_slice_final.png`` and ``leoben_arn_final.png`` (the final pictures of both levels of clean build 22, byte for byte those of top route 21 and slice route 15, with fill), ``leoben_arn_assembled.png`` (top route 21 streamed with the slices merged, M2 to M5 only, made by ``make top-picture``) and ``arn_slice_m2_route.png`` (the
+``arn_slice_final.png`` and ``leoben_arn_final.png`` (the final pictures of both levels of clean build 23, with fill), ``leoben_arn_assembled.png`` (clean build 23's top streamed with the slices merged, M2 to M5 only, made by ``make top-picture``) and ``arn_slice_m2_route.png`` (the
 slice with M2 rails, routed, before its ECO stage).
